@@ -87,6 +87,11 @@ scheme = "reset"
 from   = ["rst_n"]
 reason = "core reset, asserted asynchronously and released through the partition's two-stage reset synchronizer"
 
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode is carried to every partition for the chip's test controller, while the partition's clock gates and SRAM enables take scan_enable alone"
+
 [[inserted]]
 hold   = { scan_enable = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

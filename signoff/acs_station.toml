@@ -87,3 +87,12 @@ hold   = { scan_enable = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains during layout, and the RTL ties the scan outputs low"
+
+# =============================================================================
+# Coverage
+# =============================================================================
+
+[[coverage.exclude]]
+module = "table_sequencer"
+text   = ["default: begin"]
+reason = "the state register is loaded only with the five named states and is reset before its first use, so codes 5 to 7 never occur"
