@@ -107,12 +107,14 @@ $(PORT_DIR)/cts/$(PORT).odb: $(PORT_DIR)/cts/inputs.sha
 	@$(call layout,flow/acs_port/cts.tcl,$(PORT_DIR)/cts/cts.log,$(PORT_ENV))
 	@cat $(PORT_DIR)/cts/reports/summary.rpt $(PORT_DIR)/cts/reports/misses.rpt $(PORT_DIR)/cts/reports/clock_skew.rpt
 
-# The top reads the partition as an abstract and a slow timing view. Until
-# the partition is routed they come from the placed database, with ideal
-# clocks and estimated wires.
-PORT_VIEW_STAGE ?= place
+# The top reads the partition as an abstract, its GDS and a timing view for
+# each corner, each written in a session of its own. They come from the
+# hand-off database, or in CI from the placed one, with ideal clocks and
+# estimated wires.
+PORT_VIEW_STAGE ?= final
+PORT_VIEW_INPUT := $(if $(filter final,$(PORT_VIEW_STAGE)),$(PORT_DIR)/final/$(PORT).gds,$(PORT_DIR)/$(PORT_VIEW_STAGE)/$(PORT).odb)
 
-$(PORT_DIR)/views/inputs.sha: $(PORT_DIR)/$(PORT_VIEW_STAGE)/$(PORT).odb FORCE
+$(PORT_DIR)/views/inputs.sha: $(PORT_VIEW_INPUT) FORCE
 	$(call update_stamp,$@,$< $(PORT_SDC) $(PORT_COMMON) flow/acs_port/views.tcl,$(LAYOUT_SETTINGS))
 
 PORT_VIEWS := $(PORT_DIR)/views/$(PORT).lef \
@@ -121,6 +123,8 @@ PORT_VIEWS := $(PORT_DIR)/views/$(PORT).lef \
 $(PORT_VIEWS) &: $(PORT_DIR)/views/inputs.sha
 	@echo "views $(PORT)"
 	@$(foreach corner,slow typical fast,$(call layout,flow/acs_port/views.tcl,$(PORT_DIR)/views/views_$(corner).log,$(PORT_ENV) VIEW_STAGE=$(PORT_VIEW_STAGE) VIEW_CORNER=$(corner)) && ) true
+	@rm -f $(PORT_DIR)/views/$(PORT).gds
+	@$(if $(filter final,$(PORT_VIEW_STAGE)),cp $(PORT_DIR)/final/$(PORT).gds $(PORT_DIR)/views/$(PORT).gds,true)
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -195,29 +199,56 @@ synth-station: $(STATION_NETLIST)
 -include flow/acs_station/rules.mk
 
 # =============================================================================
+# Own checks
+# =============================================================================
+
+include flow/checks/simulation.mk
+include flow/checks/metrics.mk
+
+# =============================================================================
 # Continuous integration
 # =============================================================================
 
-# Sign-off's lock, design, bench and mutant checks at every level, the partition
+# Sign-off's lock, design, bench, mutant and coverage checks at every level, the partition
 # flow through placement with its checks and the equivalence proof, and the
 # early sign-off run on the placed partition and the synthesized top.
-.PHONY: ci ci-signoff ci-signoff-port ci-signoff-station ci-early
+.PHONY: ci ci-checks ci-signoff ci-signoff-port ci-signoff-station ci-early
 
 # The mutant draws repeat every testbench run many times, so each level's
 # sign-off run gets six cores and the two run beside the layout flow.
 ci-signoff: ci-signoff-port ci-signoff-station
 
 ci-signoff-port:
-	signoff run signoff/$(PORT).toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci-$(PORT)-bench
+	signoff run signoff/$(PORT).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci-$(PORT)-bench
 
 ci-signoff-station:
-	signoff run signoff/$(STATION).toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci-$(STATION)-bench
+	signoff run signoff/$(STATION).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci-$(STATION)-bench
 
 ci-early: $(PORT_DIR)/place/$(PORT).odb $(STATION_NETLIST) $(PORT_VIEWS)
 	signoff run signoff/$(PORT).toml --early $(PORT_DIR)/place/$(PORT).def --out $(BUILD)/signoff/ci-$(PORT)-early
 	signoff run signoff/$(STATION).toml --early $(STATION_NETLIST) --out $(BUILD)/signoff/ci-$(STATION)-early
 
-ci: ci-signoff ci-flow ci-early $(if $(wildcard flow/acs_station/rules.mk),floorplan-check floorplan-check-station floorplan-check-rejects)
+# CI stops at placement, so the top reads the partition's placed views.
+ci:
+	$(MAKE) ci-checks PORT_VIEW_STAGE=place
+
+ci-checks: ci-signoff ci-flow ci-early floorplan-check floorplan-check-station floorplan-check-rejects
+
+# =============================================================================
+# GDS
+# =============================================================================
+
+# KLayout streams the routed DEF with the kit's cell layouts and those of
+# any hardened partition. The SRAM macros have no layout in the kit and
+# stay as empty cells.
+PYTHON_EXE ?= /opt/eda/bin/python
+CELL_GDS   := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(call stream_gds,DESIGN,DEF,GDS,EXTRA_LEFS EXTRA_GDS)
+stream_gds = GDS_DESIGN=$(1) GDS_DEF=$(2) GDS_OUT=$(3) GDS_TECHNOLOGY=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+  GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(filter %.lef,$(4))" \
+  GDS_LAYOUTS="$(CELL_GDS) $(filter %.gds,$(4))" GDS_EMPTY_ALLOWED=fakeram \
+  $(PYTHON_EXE) flow/common/gds_merge.py > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
 
 # =============================================================================
 # Pictures
@@ -236,18 +267,37 @@ pictures: $(PORT_DIR)/place/$(PORT).odb
 	$(if $(wildcard $(STATION_DIR)/place/$(STATION).def),$(call picture,$(STATION_DIR)/place/$(STATION).def,$(BUILD)/pictures/$(STATION)_place.png,$(STATION_PORT_LEF)))
 
 # =============================================================================
-# Routing (first pass, outside CI)
+# Routing, repair on extracted wires and hand-off (outside CI)
 # =============================================================================
 
 $(PORT_DIR)/route/inputs.sha: $(PORT_DIR)/cts/$(PORT).odb FORCE
-	$(call update_stamp,$@,$< $(PORT_SDC) $(PORT_COMMON) flow/acs_port/route.tcl,$(LAYOUT_SETTINGS))
+	$(call update_stamp,$@,$< $(PORT_SDC) $(PORT_COMMON) flow/common/route.tcl,$(LAYOUT_SETTINGS))
 
 $(PORT_DIR)/route/$(PORT).odb: $(PORT_DIR)/route/inputs.sha
-	$(call layout,flow/acs_port/route.tcl,$(PORT_DIR)/route/route.log,$(PORT_ENV))
-	cat $(PORT_DIR)/route/reports/summary.rpt $(PORT_DIR)/route/reports/setup_modes.rpt
+	@echo "routing $(PORT)"
+	@$(call layout,flow/common/route.tcl,$(PORT_DIR)/route/route.log,$(PORT_ENV))
+	@cat $(PORT_DIR)/route/reports/summary.rpt $(PORT_DIR)/route/reports/setup_modes.rpt $(PORT_DIR)/route/reports/hold.rpt
 
-.PHONY: route
+$(PORT_DIR)/eco/inputs.sha: $(PORT_DIR)/route/$(PORT).odb FORCE
+	$(call update_stamp,$@,$< $(PORT_SDC) $(PORT_COMMON) flow/common/eco.tcl,$(LAYOUT_SETTINGS))
+
+$(PORT_DIR)/eco/$(PORT).odb: $(PORT_DIR)/eco/inputs.sha
+	@echo "repair on extracted wires $(PORT)"
+	@$(call layout,flow/common/eco.tcl,$(PORT_DIR)/eco/eco.log,$(PORT_ENV))
+	@cat $(PORT_DIR)/eco/reports/summary.rpt $(PORT_DIR)/eco/reports/setup_modes.rpt $(PORT_DIR)/eco/reports/hold.rpt
+
+$(PORT_DIR)/final/inputs.sha: $(PORT_DIR)/eco/$(PORT).odb FORCE
+	$(call update_stamp,$@,$< $(PORT_SDC) $(PORT_COMMON) flow/common/final.tcl flow/common/gds_merge.py,$(LAYOUT_SETTINGS))
+
+$(PORT_DIR)/final/$(PORT).gds: $(PORT_DIR)/final/inputs.sha
+	@echo "hand-off $(PORT)"
+	@$(call layout,flow/common/final.tcl,$(PORT_DIR)/final/final.log,$(PORT_ENV))
+	@$(call stream_gds,$(PORT),$(PORT_DIR)/final/$(PORT).def,$@,)
+
+.PHONY: route eco final
 route: $(PORT_DIR)/route/$(PORT).odb
+eco:   $(PORT_DIR)/eco/$(PORT).odb
+final: $(PORT_DIR)/final/$(PORT).gds $(PORT_VIEWS)
 
 # =============================================================================
 # Throttle search (outside CI)
@@ -271,3 +321,35 @@ throttle-search-rejects: $(THROTTLE_SEARCH)
 	fi
 	grep -q 'VIOLATION' $(BUILD)/throttle/rejects.txt
 	@echo "the search rejects three slots as expected"
+
+# =============================================================================
+# Sign-off (outside CI)
+# =============================================================================
+
+# Every level is rebuilt to GDS and judged by the sign-off command, one level
+# at a time, and then by the project's own checks. Every step runs even when
+# one before it fails, and the target fails if any did.
+SIGNOFF_OUT := $(BUILD)/signoff
+OWN_CHECKS  := scan-shift reset-x $(if $(wildcard flow/checks/metrics.mk),metrics flat-timing) \
+               $(if $(wildcard flow/checks/idle_power.mk),idle-power)
+
+.PHONY: signoff signoff-port signoff-station own-checks
+signoff-port: final
+	signoff run signoff/$(PORT).toml --out $(SIGNOFF_OUT)/$(PORT)
+
+signoff-station: final-station
+	signoff run signoff/$(STATION).toml --out $(SIGNOFF_OUT)/$(STATION)
+
+own-checks:
+	@failed=""; \
+	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	  echo "own checks passed: $(OWN_CHECKS)"
+
+signoff:
+	@failed=""; \
+	  for step in signoff-port signoff-station own-checks; do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi; \
+	  echo "sign-off steps passed"

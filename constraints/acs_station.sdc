@@ -54,6 +54,11 @@ if {$hold_test_inputs} {
   # Sign-off modes hold scan enable and test mode, low in func and high in shift
   set_case_analysis $test_level [get_ports scan_enable]
   set_case_analysis $test_level [get_ports test_mode]
+} else {
+  # The implementation flow leaves both free, so that the shift paths get
+  # hold repair. Their own paths are never timed in a sign-off mode, which
+  # holds them constant, so the flow does not buffer them for hold either.
+  set_false_path -from [get_ports {scan_enable test_mode}]
 }
 
 # =============================================================================

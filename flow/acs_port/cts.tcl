@@ -7,7 +7,9 @@ source flow/common/settings.tcl
 source flow/acs_port/setup.tcl
 source flow/common/reports.tcl
 
-load_stage place
+# Both corners are loaded, so that hold is repaired at the fast corner while
+# setup is held at the slow one.
+load_stage place {slow fast}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -global -left $place_padding -right $place_padding
@@ -34,6 +36,7 @@ set_wire_rc -clock -layer $cts_wire_layer
 
 estimate_parasitics -placement
 repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
 
 # Legalization
 detailed_placement
@@ -46,5 +49,6 @@ check_placement
 estimate_parasitics -placement
 save_stage cts
 write_placement_reports cts
+write_hold_reports cts
 report_clock_skew -digits 1 > [stage_report cts clock_skew.rpt]
 report_clock_min_period > [stage_report cts clock_period.rpt]

@@ -113,6 +113,31 @@ proc column_order {flops} {
   return [lmap entry [concat $down $up] {lindex $entry 0}]
 }
 
+# Orders a column as above, one clock branch after another, so that a scan
+# input is mostly fed from a flop on the same branch. Neighbours on different
+# gated branches differ by about 20 ps at FF, and each such link would need
+# a hold buffer.
+proc branch_order {flops} {
+  set branches {}
+  foreach entry $flops {
+    set net [[[lindex $entry 0] findITerm CLK] getNet]
+    dict lappend branches [$net getName] $entry
+  }
+  set ranked {}
+  dict for {name members} $branches {
+    set sum 0.0
+    foreach entry $members {
+      set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    lappend ranked [list $name [expr {$sum / [llength $members]}]]
+  }
+  set order {}
+  foreach branch [lsort -real -index 1 $ranked] {
+    lappend order {*}[column_order [dict get $branches [lindex $branch 0]]]
+  }
+  return $order
+}
+
 proc stitch_scan_chains {scan_masters chain_count buffer_master order_file} {
   set domains {}
   foreach inst [[block] getInsts] {
@@ -151,7 +176,7 @@ proc stitch_scan_chains {scan_masters chain_count buffer_master order_file} {
     set by_x [lsort -command compare_x $flops]
     set size [expr {int(ceil(double([llength $by_x]) / $columns))}]
     for {set column 0} {$column < $columns} {incr column} {
-      set members [column_order [lrange $by_x [expr {$column * $size}] [expr {($column + 1) * $size - 1}]]]
+      set members [branch_order [lrange $by_x [expr {$column * $size}] [expr {($column + 1) * $size - 1}]]]
 
       # A chain never ends on the first stage of a synchronizer.
       if {[string match *stage1* [[lindex $members end] getName]] && [llength $members] > 1} {

@@ -56,6 +56,14 @@ set cts_max_skew       40
 set cts_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_wire_layer     M5
 
+# Hold is repaired to this margin over the 5 ps uncertainty. A larger margin
+# puts a buffer on most scan inputs and breaks the hold-buffer area target.
+set hold_margin        4
+
+# The last repair works on extracted wires. Sign-off read the partition's
+# north inputs about 4 ps worse at FF than this repair did at a margin of 2.
+set eco_hold_margin    8
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------

@@ -7,14 +7,25 @@ source flow/common/settings.tcl
 source flow/acs_port/setup.tcl
 
 set corner $::env(VIEW_CORNER)
+set stage  $::env(VIEW_STAGE)
 
 # The constraints leave out the driving cells when a view is written, as
-# the view would count the clock port's driver into every arc.
+# the view would count the clock port's driver into every arc. A routed
+# partition is timed with its tree and extracted wires, and a placed one
+# with ideal clocks.
 set ::writing_timing_model 1
+set spef $build_dir/$stage/$design.spef
+if {[file exists $spef]} {
+  set ::clock_tree_built 1
+}
 read_views $corner
-read_db $build_dir/$::env(VIEW_STAGE)/$design.odb
+read_db $build_dir/$stage/$design.odb
 read_constraints
-estimate_parasitics -placement
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 file mkdir $build_dir/views
 write_timing_model -library_name ${design}_$corner $build_dir/views/${design}_$corner.lib

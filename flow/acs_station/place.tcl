@@ -44,7 +44,7 @@ dict for {domain chains} $top_chains {
   set size [expr {int(ceil(double([llength $by_x]) / [llength $chains]))}]
   set column 0
   foreach chain $chains {
-    set members [column_order [lrange $by_x [expr {$column * $size}] [expr {($column + 1) * $size - 1}]]]
+    set members [branch_order [lrange $by_x [expr {$column * $size}] [expr {($column + 1) * $size - 1}]]]
     incr column
 
     # A chain never ends on the first stage of a synchronizer.

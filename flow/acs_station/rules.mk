@@ -3,9 +3,13 @@
 # Station layout stages and the floorplan checks
 # =============================================================================
 
-# The partition enters the top as its abstract and its slow timing view.
+# The partition enters the top as its abstract, its GDS and a timing view
+# for each corner.
 STATION_PORT_LEF ?= $(PORT_DIR)/views/$(PORT).lef
 STATION_PORT_LIB ?= $(PORT_DIR)/views/$(PORT)_slow.lib
+STATION_PORT_FAST_LIB    ?= $(PORT_DIR)/views/$(PORT)_fast.lib
+STATION_PORT_TYPICAL_LIB ?= $(PORT_DIR)/views/$(PORT)_typical.lib
+STATION_PORT_GDS ?= $(PORT_DIR)/views/$(PORT).gds
 
 STATION_COMMON := flow/common/settings.tcl flow/common/reports.tcl flow/common/platform.mk \
                   flow/acs_station/setup.tcl flow/acs_port/scan.tcl
@@ -13,7 +17,9 @@ STATION_VIEWS  := $(STATION_PORT_LEF) $(STATION_PORT_LIB)
 STATION_ENV    := DESIGN=$(STATION) BUILD_DIR=$(STATION_DIR) SDC_FILE=$(STATION_SDC) \
                   NETLIST=$(STATION_NETLIST) \
                   MACRO_LEFS="$(MACRO_LEFS) $(STATION_PORT_LEF)" \
-                  SLOW_LIBS="$(SLOW_LIBS) $(STATION_PORT_LIB)"
+                  SLOW_LIBS="$(SLOW_LIBS) $(STATION_PORT_LIB)" \
+                  FAST_LIBS="$(FAST_LIBS) $(STATION_PORT_FAST_LIB)" \
+                  TYPICAL_LIBS="$(TYPICAL_LIBS) $(STATION_PORT_TYPICAL_LIB)"
 
 # -----------------------------------------------------------------------------
 # Floorplan, power grid and placement
@@ -85,15 +91,43 @@ pdn-station:       $(STATION_DIR)/pdn/$(STATION).odb
 place-station:     $(STATION_DIR)/place/$(STATION).odb
 
 # -----------------------------------------------------------------------------
-# Global route
+# Clock tree, routing, repair on extracted wires and hand-off
 # -----------------------------------------------------------------------------
 
-$(STATION_DIR)/groute/inputs.sha: $(STATION_DIR)/place/$(STATION).odb FORCE
-	$(call update_stamp,$@,$< $(STATION_SDC) $(STATION_COMMON) flow/acs_station/groute.tcl,$(PORT_SETTINGS))
+$(STATION_DIR)/cts/inputs.sha: $(STATION_DIR)/place/$(STATION).odb FORCE
+	$(call update_stamp,$@,$< $(STATION_VIEWS) $(STATION_SDC) $(STATION_COMMON) flow/acs_station/cts.tcl,$(PORT_SETTINGS))
 
-$(STATION_DIR)/groute/$(STATION).odb: $(STATION_DIR)/groute/inputs.sha
-	$(call layout,flow/acs_station/groute.tcl,$(STATION_DIR)/groute/groute.log,$(STATION_ENV))
-	cat $(STATION_DIR)/groute/reports/summary.rpt $(STATION_DIR)/groute/reports/setup_modes.rpt
+$(STATION_DIR)/cts/$(STATION).odb: $(STATION_DIR)/cts/inputs.sha
+	@echo "clock tree $(STATION)"
+	@$(call layout,flow/acs_station/cts.tcl,$(STATION_DIR)/cts/cts.log,$(STATION_ENV))
+	@cat $(STATION_DIR)/cts/reports/summary.rpt $(STATION_DIR)/cts/reports/setup_modes.rpt $(STATION_DIR)/cts/reports/hold.rpt
 
-.PHONY: groute-station
-groute-station: $(STATION_DIR)/groute/$(STATION).odb
+$(STATION_DIR)/route/inputs.sha: $(STATION_DIR)/cts/$(STATION).odb FORCE
+	$(call update_stamp,$@,$< $(STATION_SDC) $(STATION_COMMON) flow/common/route.tcl,$(PORT_SETTINGS))
+
+$(STATION_DIR)/route/$(STATION).odb: $(STATION_DIR)/route/inputs.sha
+	@echo "routing $(STATION)"
+	@$(call layout,flow/common/route.tcl,$(STATION_DIR)/route/route.log,$(STATION_ENV))
+	@cat $(STATION_DIR)/route/reports/summary.rpt $(STATION_DIR)/route/reports/setup_modes.rpt $(STATION_DIR)/route/reports/hold.rpt
+
+$(STATION_DIR)/eco/inputs.sha: $(STATION_DIR)/route/$(STATION).odb FORCE
+	$(call update_stamp,$@,$< $(STATION_SDC) $(STATION_COMMON) flow/common/eco.tcl,$(PORT_SETTINGS))
+
+$(STATION_DIR)/eco/$(STATION).odb: $(STATION_DIR)/eco/inputs.sha
+	@echo "repair on extracted wires $(STATION)"
+	@$(call layout,flow/common/eco.tcl,$(STATION_DIR)/eco/eco.log,$(STATION_ENV))
+	@cat $(STATION_DIR)/eco/reports/summary.rpt $(STATION_DIR)/eco/reports/setup_modes.rpt $(STATION_DIR)/eco/reports/hold.rpt
+
+$(STATION_DIR)/final/inputs.sha: $(STATION_DIR)/eco/$(STATION).odb $(STATION_PORT_GDS) FORCE
+	$(call update_stamp,$@,$< $(STATION_PORT_GDS) $(STATION_SDC) $(STATION_COMMON) flow/common/final.tcl flow/common/gds_merge.py,$(PORT_SETTINGS))
+
+$(STATION_DIR)/final/$(STATION).gds: $(STATION_DIR)/final/inputs.sha
+	@echo "hand-off $(STATION)"
+	@$(call layout,flow/common/final.tcl,$(STATION_DIR)/final/final.log,$(STATION_ENV))
+	@$(call stream_gds,$(STATION),$(STATION_DIR)/final/$(STATION).def,$@,$(STATION_PORT_LEF) $(STATION_PORT_GDS))
+
+.PHONY: cts-station route-station eco-station final-station
+cts-station:   $(STATION_DIR)/cts/$(STATION).odb
+route-station: $(STATION_DIR)/route/$(STATION).odb
+eco-station:   $(STATION_DIR)/eco/$(STATION).odb
+final-station: $(STATION_DIR)/final/$(STATION).gds

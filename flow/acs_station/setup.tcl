@@ -59,3 +59,26 @@ set clock_layers     M4-M7
 set port_buffer      BUFx4_ASAP7_75t_L
 set place_density    0.60
 set place_padding    1
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+# The partitions' clock pins are sinks whose timing views carry their own
+# insertion delay, so the trunk reaches them early by that much.
+set cts_max_skew     40
+set cts_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_wire_layer   M5
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set hold_margin      4
+set eco_hold_margin  2
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+set filler_cells {}
+foreach filler_vt {L SL R} {
+  foreach filler_master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${filler_master}_ASAP7_75t_$filler_vt
+  }
+}

@@ -125,3 +125,35 @@ proc write_mode_reports {stage} {
   unset ::env(SIGNOFF_MODE)
   read_sdc $::env(SDC_FILE)
 }
+
+# Hold at each loaded corner, with the worst ends and the hold buffers that
+# repair added so far.
+proc write_hold_reports {stage} {
+  set summary [open [stage_report $stage hold.rpt] w]
+  puts $summary [format "%-8s %12s %12s %8s" corner wns_ps tns_ps ends]
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    set ends [find_timing_paths -path_delay min -corner $name -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set worst 0.0
+    set total 0.0
+    foreach path_end $ends {
+      set slack [expr {1e12 * [$path_end slack]}]
+      set worst [expr {min($worst, $slack)}]
+      set total [expr {$total + $slack}]
+    }
+    puts $summary [format "%-8s %12.1f %12.1f %8d" $name $worst $total [llength $ends]]
+    report_checks -path_delay min -corner $name -group_path_count 20 -format end -digits 1 \
+      > [stage_report $stage hold_$name.rpt]
+  }
+  set count 0
+  set area 0.0
+  foreach inst [[block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      set master [$inst getMaster]
+      incr count
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  puts $summary [format "hold_buffers %d area_um2 %.1f" $count $area]
+  close $summary
+}

@@ -1,13 +1,13 @@
 # =============================================================================
 # route.tcl
-# Partition global and detailed routing, fill and extraction
+# Global and detailed routing, fill and extraction
 # =============================================================================
 
 source flow/common/settings.tcl
-source flow/acs_port/setup.tcl
+source flow/$::env(DESIGN)/setup.tcl
 source flow/common/reports.tcl
 
-load_stage cts
+load_stage cts {slow fast}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
@@ -20,6 +20,7 @@ read_constraints
 global_route -congestion_report_file [stage_report route congestion.rpt]
 estimate_parasitics -global_routing
 repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
@@ -39,8 +40,13 @@ detailed_route -output_drc [stage_report route drc.rpt] -verbose 0
 # Results
 # =============================================================================
 
+# The database is written before extraction, which drops the router's patches.
 save_stage route
 
+# The timer takes the extracted parasitics from a SPEF.
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $build_dir/route/$design.spef
+read_spef $build_dir/route/$design.spef
 write_placement_reports route
+write_hold_reports route
 write_mode_reports route

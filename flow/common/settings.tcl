@@ -25,15 +25,25 @@ set tap_distance    25.0
 # Stage helpers
 # -----------------------------------------------------------------------------
 
-# Reads the kit views of one corner. Each run loads a single corner, as a
-# session with several mixes their clock latencies in written views.
-proc read_views {{corner slow}} {
+# Reads the kit views of one corner, or of several as named corners for
+# repair. Written views always come from a session of one corner, as a session
+# with several mixes their clock latencies.
+proc read_views {{corners slow}} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
   }
-  foreach lib $::env([string toupper $corner]_LIBS) {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib $::env([string toupper $corners]_LIBS) {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -43,8 +53,8 @@ proc read_constraints {} {
   set_dont_use $::env(DONT_USE)
 }
 
-proc load_stage {stage} {
-  read_views
+proc load_stage {stage {corners slow}} {
+  read_views $corners
   read_db $::build_dir/$stage/$::env(DESIGN).odb
   read_constraints
 }
@@ -91,4 +101,66 @@ proc compare_instance_names {first second} {
 proc ports_in_order {pattern} {
   set names [lmap port [get_ports $pattern] {get_full_name $port}]
   return [lsort -dictionary $names]
+}
+
+# Master and location of every cell, to find what a repair changed.
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $snapshot
+}
+
+proc changed_instances {snapshot} {
+  set changed {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne $now} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Register clock pins below a clock net, through the tree's buffers and the
+# clock gates.
+proc leaf_clock_pins {net} {
+  set pins {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(SDF|DFF|ASYNC_DFF)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins $iterm
+        continue
+      }
+      if {[$master isBlock]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Centre of an instance pin, in database units.
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
