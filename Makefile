@@ -204,6 +204,7 @@ synth-station: $(STATION_NETLIST)
 
 include flow/checks/simulation.mk
 include flow/checks/metrics.mk
+include flow/checks/idle_power.mk
 
 # =============================================================================
 # Continuous integration
