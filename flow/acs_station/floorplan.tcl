@@ -190,7 +190,12 @@ foreach inst $partitions {
 puts "Port bus pins: $edge_pins"
 
 # APB, interrupt, clocks, resets and scan share the north edge, clear of the
-# strip macros.
+# strip macros and of the M5 supply straps, which run up to the die edge.
+set die_width [microns [[[block] getDieArea] dx]]
+for {set x $strap_m5_offset} {$x < $die_width} {set x [expr {$x + $strap_m5_pitch}]} {
+  lappend pin_keepout -exclude [format "top:%.3f-%.3f" [expr {$x - 0.3}] [expr {$x + $strap_m5_span + 0.3}]]
+}
+
 place_pins -hor_layers M4 -ver_layers $pin_layer_north -min_distance 4 -min_distance_in_tracks \
   -exclude left:* -exclude right:* -exclude bottom:* {*}$pin_keepout
 

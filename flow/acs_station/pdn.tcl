@@ -28,7 +28,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+# The first M5 pair stands clear of the west die pins on M4, whose ends the
+# via stacks under a strap at 0.3 um broke by end-of-line spacing.
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $strap_m5_pitch -offset $strap_m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 10.8 -offset 2.000
 
@@ -50,7 +52,10 @@ define_pdn_grid -name sram -voltage_domains CORE -macro \
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # Partitions bring their supply out on M6 straps, which the M7 straps cross.
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master
+# The top's M6 straps stop short of each partition, so that the wires into
+# the partition's M6 pins on its west and east edges keep their spacing.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master \
+  -halo $partition_grid_halo
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

@@ -28,6 +28,13 @@ set macro_grid_x     0.432
 set macro_grid_y     2.160
 
 set macro_halo       1.08
+
+# Supply straps on M5, one VDD and VSS pair every pitch, which the north
+# pins on M5 must stay clear of.
+set strap_m5_offset  1.920
+set strap_m5_pitch   5.400
+set strap_m5_span    0.312
+set partition_grid_halo 1.08
 set pin_length       0.400
 set pin_layer_north  M5
 
