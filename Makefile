@@ -263,9 +263,9 @@ picture = mkdir -p $(dir $(2)) && \
   openroad -no_init -no_splash -exit flow/common/picture.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
 .PHONY: pictures
-pictures: $(PORT_DIR)/place/$(PORT).odb
-	$(call picture,$(PORT_DIR)/place/$(PORT).def,$(BUILD)/pictures/$(PORT)_place.png,)
-	$(if $(wildcard $(STATION_DIR)/place/$(STATION).def),$(call picture,$(STATION_DIR)/place/$(STATION).def,$(BUILD)/pictures/$(STATION)_place.png,$(STATION_PORT_LEF)))
+pictures: $(PORT_DIR)/final/$(PORT).gds $(STATION_DIR)/final/$(STATION).gds
+	$(call picture,$(PORT_DIR)/final/$(PORT).def,$(BUILD)/pictures/$(PORT)_final.png,)
+	$(call picture,$(STATION_DIR)/final/$(STATION).def,$(BUILD)/pictures/$(STATION)_final.png,$(STATION_PORT_LEF))
 
 # =============================================================================
 # Routing, repair on extracted wires and hand-off (outside CI)

@@ -97,8 +97,11 @@ The findings are listed in the following table.
        a TLP tail can leave without its header.
      - serious
      - Reset forces every clock-gate enable on.
-     - four-state reset simulation with ``egress_ready`` low, ``core_reset``
-       run with egress back-pressure
+     - four-state reset simulation with ``egress_ready`` low
+       (``make reset-x``), ``core_reset`` run with egress back-pressure. The
+       gates also open in reset without the force, because the stage enable
+       follows an empty skid buffer, so the simulation shows the outcome and
+       not the force itself.
    * - R9
      - Back-to-back 3-DW reads with ``egress_ready`` high reach ER after up
        to 15 cycles with whole second passes, and a forced table-write

@@ -140,6 +140,41 @@ scan ports have a budget of 30 % of the shift period. The SRAM chip enables
 are held off while ``scan_enable`` is high, and the SRAMs have no built-in
 self-test in this design.
 
+The chains are checked in simulation on the routed netlists of both levels
+(``make scan-shift``), with the kit's cell models and no timing, in the shift
+conditions above with both resets high and every other input low. Random bits
+are shifted through every chain for the length of the longest chain plus 512
+cycles. Each chain must repeat its input on ``scan_out`` after exactly the
+number of flops in the layout's chain report, inverted when that number is
+odd, because every scan flop passes QN to the next scan input. The top's run
+holds the four partition netlists, so chains 0 to 31 pass through the top's
+wiring as well. The chain lengths are listed in the following table.
+
+=============================  ================  ==========  ========
+Chains                         ``scan_in`` bits  Flops each  Output
+=============================  ================  ==========  ========
+``u_port<n>``, chains 0 to 6   8n to 8n+6        1735        inverted
+``u_port<n>``, chain 7         8n+7              1731        inverted
+top core logic                 32 to 34          714         true
+top APB logic                  35                89          inverted
+=============================  ================  ==========  ========
+
+A full shift load takes 1735 cycles, or 17.35 us at 100 MHz. Within each
+column of flops a chain visits one clock branch after another, because a
+scan input fed from a flop on another gated branch needs a hold buffer.
+
+The reset is simulated in four states from unknown registers
+(``make reset-x``), on the RTL and again with the routed partition netlist in
+place of ``u_port0``. Every input is held at a known value, ``egress_ready``
+is low throughout, and ``rst_n`` and ``apb_presetn`` are each asserted for two
+cycles of their own clock. The control outputs ``ingress<n>_ready``,
+``egress<n>_valid``, ``drop<n>_valid``, ``apb_pready``, ``apb_pslverr`` and
+``log_interrupt`` must be known within 140 ``clk`` cycles of the release of
+``rst_n``. The core outputs are known from the first cycle after the release.
+``apb_pslverr`` and ``log_interrupt`` stay unknown until the first rising edge
+of ``apb_pclk`` in reset, so ``apb_pclk`` must run while ``apb_presetn`` is
+asserted, as Section 1 requires.
+
 
 7 Power
 =======
@@ -155,6 +190,17 @@ own share. The SRAM power counted in the analysis is 72 mW (20 macros of
 Idle ports gate their clock at the root after the number of idle cycles set in
 CTRL bits 7:0 (32 after reset). Writing 0 keeps the root gates open.
 
+Standard-cell power is measured at the typical corner from netlist
+simulations of the station testbench (``make idle-power``), with ``u_port0``
+on its routed netlist, over the bench's idle span (2,500 cycles, root gates
+closed) and its workload span (3,000 cycles). SRAMs are left out. The
+partition draws 1.0 % of its full-load power when idle, and the station as a
+whole 2.2 %, against the specification's 15 %. The top's own cells keep about
+28 % of theirs, because its clock trunk to the partitions and the input
+registers of the record buffers run while the ports are idle. The top is a
+small share of the total, so the station meets the target, and the figure of
+the top alone is not judged.
+
 
 8 Hand-Off Views
 ================
@@ -169,7 +215,7 @@ GDS         layout, partitions merged at the top  none
 LEF         abstract of each level                none
 Liberty     timing model of each level            slow, typical and fast
 netlist     Verilog netlist after routing         none
-SPEF        extracted parasitics                  slow and fast
+SPEF        extracted parasitics                  one set for every corner
 SDC         constraints of each level             ``func`` and ``shift``
 ==========  ====================================  ==============================
 
@@ -188,6 +234,19 @@ APB ports and ``log_interrupt`` are timed against ``apb_pclk`` with 5 ns
 each way. The crossings between the two clocks are inside the station, and
 ``rst_n`` and ``apb_presetn`` are treated as asynchronous inputs.
 
+The station can also be timed flat (``make flat-timing``). The partition and
+top netlists are read together and the top is linked with its hierarchy
+kept, because the partition's SPEF is read onto each of ``u_port0`` to
+``u_port3`` with ``read_spef -path`` after the top's own SPEF. The top's
+constraints apply with ``SIGNOFF_MODE`` set to ``func`` or ``shift``, one
+corner a session. Skew is the spread of clock arrival at the clock pins of
+every register and SRAM in the func mode, early and late arrivals taken
+apart so that the derates do not count as skew. It is held to 80 ps within
+each partition and 100 ps over the whole station (``make metrics``), which
+also checks the partition utilization (44 to 48 %), the SLVT share (35 %),
+the hold-buffer area (under 8 % of the standard-cell area at each level) and
+the plain channels (12 um).
+
 
 10 Status
 =========
@@ -197,15 +256,17 @@ This section lists what is open in this revision.
 * ``HEADER_SLOTS`` is 4. Three slots would come nearer the cell estimate but
   cannot hold the latency rule with table writes, so the partition stays at
   about 1.9 times its estimate.
-* The partition outline follows from the synthesized area (a core of 251 x
-  100 um at 46 % instead of the planned 200 x 80 um) and is fixed at RTL
-  freeze from the measured area.
-* Both levels are placed. The clock trees, routing, hold, GDS and the
-  hand-off views other than the placement-stage LEF and Liberty are not built
-  yet, so no boundary figure here is final.
-* Throughput, latency, timing, IR drop and idle power are targets until the
-  runs in ``runs/`` report them. Measured figures are kept in the README and
-  in ``runs/``.
+* The RTL is frozen. The partition outline that 46 % utilization gives from
+  the measured placed area is a core of 251.424 x 100.980 um in a die of
+  253.584 x 103.140 um, and the top's die follows at 276.624 x 562.950 um.
+  The current layouts still use the outline derived at synthesis (a die of
+  253.152 x 102.6 um).
+* Both levels are routed to GDS. Partition hold at FF misses by 5 ps on the
+  north inputs, the top misses func-mode setup by about 24 ps on the scan
+  outputs of ``u_port0``, and the top's hold buffers exceed 8 % of its cell
+  area. The boundary figures of the views are therefore not final.
+* Throughput, latency, timing, IR drop and idle power are figures of the runs
+  in ``runs/``, which the README lists.
 * The timing of the ``rst_n`` assertion edge (Section 1) is a chip
   requirement still to be checked in the constraints.
 * The B0 ECO has not been run.

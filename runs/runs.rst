@@ -28,6 +28,10 @@ r08    6c765bb  acs_station  global route     -267.4    -5,025    n/a   n/m     
 r08    78612ce  acs_station  placement        -109.9    -816.3    n/a   n/a       n/a   154,654 core
 r08    78612ce  acs_station  global route     -18.8     -20.2     n/a   n/m       n/a   154,654 core
 r09    78612ce  acs_port     detailed route   -6.0      -6.0      n/m   n/m       0     25,166 core
+r10    71342fe  acs_port     GDS, sign-off    met       0         -5.0  0         0     25,166 core
+r11    7d83b07  acs_station  GDS              -23.6     -23.6     met   0         0     154,654 core
+r12    32fcd8c  both         coverage         n/a       n/a       n/a   n/a       n/a   n/a
+r13    7d83b07  both         own checks       n/a       n/a       n/a   n/a       n/a   11,678 placed
 =====  =======  ===========  ===============  ========  ========  ====  ========  ====  ===========
 
 The r03 figure is the scan group, which the layout constraints time at the
@@ -35,5 +39,8 @@ core period. In the func mode as sign-off reads it, r03 gives -143.7 ps on the
 scan chain outputs, and the functional clock group has +17.5 ps. The r08 rows
 are func-mode figures as sign-off reads them.
 n/m marks a figure that the stage could have given but did not measure.
+From r10 on, hold is at FF as sign-off reads it (r10) or as the flow's
+extracted timing reads it (r11), and r10's setup is sign-off's verdict in
+both modes. The RTL is frozen at commit 78612ce (r13).
 Area is the standard-cell area after synthesis (r01) or the core area at
 placement (r02, r03).

@@ -82,6 +82,11 @@ from   = ["u_bridge.rdata_reg"]
 to     = ["u_apb.prdata_reg"]
 reason = "read data held stable in the core domain and captured on the APB side once the synchronized acknowledge arrives"
 
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pprot"]
+reason = "the APB4 slave ignores the protection type, as the interface specification states, and keeps the port for bus conformance"
+
 [[inserted]]
 hold   = { scan_enable = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -131,3 +131,20 @@ cts-station:   $(STATION_DIR)/cts/$(STATION).odb
 route-station: $(STATION_DIR)/route/$(STATION).odb
 eco-station:   $(STATION_DIR)/eco/$(STATION).odb
 final-station: $(STATION_DIR)/final/$(STATION).gds
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+STATION_HANDOFF_VIEWS := $(STATION_DIR)/views/$(STATION).lef \
+                         $(foreach corner,slow typical fast,$(STATION_DIR)/views/$(STATION)_$(corner).lib)
+
+$(STATION_HANDOFF_VIEWS) &: $(STATION_DIR)/final/$(STATION).gds flow/acs_station/views.tcl
+	@echo "views $(STATION)"
+	@$(foreach corner,slow typical fast,$(call layout,flow/acs_station/views.tcl,$(STATION_DIR)/views/views_$(corner).log,$(STATION_ENV) VIEW_CORNER=$(corner)) && ) true
+
+# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC for each mode, of
+# both levels.
+.PHONY: views-station handoff
+views-station: $(STATION_HANDOFF_VIEWS)
+handoff: final views-station
