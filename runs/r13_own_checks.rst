@@ -29,8 +29,17 @@ and 5.0 % at the top. Idle power is 1.0 % of full load in the partition and
 2.2 % for the station, from the bench's idle and workload runs on the routed
 partition netlist. The top's own cells keep 28 % of theirs, mostly its clock
 trunk and the record buffers' input registers, and are a small share of the
-station's power. The flat setup and hold figures of ``make flat-timing`` were
-not read into this record.
+station's power. Flat timing of the whole station (both netlists, the partition's SPEF on each
+copy) gives the following figures. Setup misses in the func mode at SS by
+15.3 ps on 182 ends, and hold is met in both modes at SS and FF, 9.0 ps at FF.
+The flat hold figure inside the partition is better than the partition alone
+(r10), because the top's real wires replace the zero minimum input delay.
+
+::
+
+  FAIL setup_func (acs_station flat slow): worst slack -15.3 ps, TNS -1096.9 ps, 182 failing ends, limit 0 ps
+  PASS hold_func (acs_station flat fast): worst slack 9.0 ps, TNS 0.0 ps, 0 failing ends, limit 0 ps
+  PASS setup_shift (acs_station flat slow): worst slack 637.5 ps, TNS 0.0 ps, 0 failing ends, limit 0 ps
 
 The top's hold buffers sit mostly on the record buffers' link from each beat
 register to the held header copy, whose clock gate puts the copy 37 ps after
