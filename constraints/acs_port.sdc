@@ -81,10 +81,12 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 # Port budgets
 # =============================================================================
 
-# The table, log, event and idle-cycle wires are registered at both ends, and
-# the top's wire and repeaters get 750 ps of the cycle. The partition keeps
-# 163 ps (941 - 28 - 750) for a port buffer, a setup or clock-to-output, and
-# the port register's offset from the mean clock arrival.
+# The table, log, event and idle-cycle wires are registered at both ends.
+# Toward the partition the top's wire and repeaters get 700 ps of the cycle,
+# and the partition keeps 213 ps (941 - 28 - 700) for a port buffer, hold
+# delay and setup. Its input registers sit on the free clock branch, which is
+# later than the mean at FF, so they need hold delay that 163 ps could not
+# give at SS. Toward the top the split stays at 750 ps outside.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -93,12 +95,14 @@ if {$timing_mode eq "func"} {
   set ingress_budget 420
   set egress_budget  510
   set drop_budget    460
-  set north_budget   750
+  set north_input_budget  700
+  set north_output_budget 750
 } else {
   set ingress_budget [expr {0.3 * $clock_period}]
   set egress_budget  [expr {0.3 * $clock_period}]
   set drop_budget    [expr {0.3 * $clock_period}]
-  set north_budget   [expr {0.3 * $clock_period}]
+  set north_input_budget  [expr {0.3 * $clock_period}]
+  set north_output_budget [expr {0.3 * $clock_period}]
 }
 set test_budget [expr {0.3 * $clock_period}]
 
@@ -124,10 +128,10 @@ set_output_delay {*}$outside -min 0              $drop_outputs
 # North edge
 set north_inputs  [get_ports {port_id[*] idle_cycles[*] table_valid table_index[*] table_data[*] log_ready}]
 set north_outputs [get_ports {table_ready log_valid log_data[*] log_last event_valid[*] event_reason[*] event_lost[*]}]
-set_input_delay  {*}$outside -max $north_budget $north_inputs
-set_input_delay  {*}$outside -min 0             $north_inputs
-set_output_delay {*}$outside -max $north_budget $north_outputs
-set_output_delay {*}$outside -min 0             $north_outputs
+set_input_delay  {*}$outside -max $north_input_budget  $north_inputs
+set_input_delay  {*}$outside -min 0                    $north_inputs
+set_output_delay {*}$outside -max $north_output_budget $north_outputs
+set_output_delay {*}$outside -min 0                    $north_outputs
 
 # Scan and test
 set test_inputs  [get_ports {scan_enable test_mode scan_in[*]}]

@@ -654,7 +654,11 @@ scan ports                                       30 % of period  30 % of period
 ===============================================  ==============  ==================
 
 The table, log and event wires between the top and the partitions are
-registered at both ends and get a full cycle less 28 ps of uncertainty.
+registered at both ends and get a full cycle less 28 ps of uncertainty. The
+partition's constraints give the top 700 ps of that cycle on the wires into
+a partition and 750 ps on the wires out of it. The partition's input
+registers sit on the free clock branch and need hold delay at FF, which the
+larger inside share leaves room for at SS.
 
 The other targets of A0 are listed in the following table. Section 14 gives
 the two that change in B0.

@@ -50,7 +50,7 @@ output_ns = [0.0, 0.460]
 [[timing.port]]
 name      = ["table_*", "log_*", "event_*", "idle_cycles*", "port_id*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.750]
+input_ns  = [0.0, 0.700]
 output_ns = [0.0, 0.750]
 
 [[timing.port]]
