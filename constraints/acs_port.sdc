@@ -106,11 +106,17 @@ if {$timing_mode eq "func"} {
 }
 set test_budget [expr {0.3 * $clock_period}]
 
+# The top's own registers, and with them its mean clock arrival, lie up to
+# 15 ps before the partition's registers at FF. Hold on the west and east
+# inputs therefore allows data 20 ps before the partition's mean, so that
+# their hold delay is added here and not on every input bit at the top.
+set edge_input_hold -20
+
 # West edge
 set ingress_inputs  [get_ports {ingress_data[*] ingress_valid}]
 set ingress_outputs [get_ports ingress_ready]
-set_input_delay  {*}$outside -max $ingress_budget $ingress_inputs
-set_input_delay  {*}$outside -min 0               $ingress_inputs
+set_input_delay  {*}$outside -max $ingress_budget  $ingress_inputs
+set_input_delay  {*}$outside -min $edge_input_hold $ingress_inputs
 set_output_delay {*}$outside -max $ingress_budget $ingress_outputs
 set_output_delay {*}$outside -min 0               $ingress_outputs
 
@@ -118,8 +124,8 @@ set_output_delay {*}$outside -min 0               $ingress_outputs
 set egress_inputs  [get_ports egress_ready]
 set egress_outputs [get_ports {egress_data[*] egress_valid}]
 set drop_outputs   [get_ports {drop_valid[*] drop_notice[*]}]
-set_input_delay  {*}$outside -max $egress_budget $egress_inputs
-set_input_delay  {*}$outside -min 0              $egress_inputs
+set_input_delay  {*}$outside -max $egress_budget   $egress_inputs
+set_input_delay  {*}$outside -min $edge_input_hold $egress_inputs
 set_output_delay {*}$outside -max $egress_budget $egress_outputs
 set_output_delay {*}$outside -min 0              $egress_outputs
 set_output_delay {*}$outside -max $drop_budget   $drop_outputs
