@@ -231,7 +231,9 @@ The budgets at the top's pins are given in the Station Interface, Section 3.
 They assume a ``BUFx2_ASAP7_75t_L`` driver and a 10 fF load on every port,
 and they count from the mean clock arrival at the station's registers. The
 APB ports and ``log_interrupt`` are timed against ``apb_pclk`` with 5 ns
-each way. The crossings between the two clocks are inside the station, and
+each way. Inside, each partition takes its west and east inputs with a hold
+margin of 20 ps before its own mean clock arrival, which covers the top's own
+registers being clocked up to 15 ps earlier than the partitions' at FF. The crossings between the two clocks are inside the station, and
 ``rst_n`` and ``apb_presetn`` are treated as asynchronous inputs.
 
 The station can also be timed flat (``make flat-timing``). The partition and

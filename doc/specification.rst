@@ -660,6 +660,12 @@ a partition and 750 ps on the wires out of it. The partition's input
 registers sit on the free clock branch and need hold delay at FF, which the
 larger inside share leaves room for at SS.
 
+Hold at the partition's west and east inputs is timed for data 20 ps before
+the partition's mean clock arrival. The top's own registers are clocked
+about 15 ps before the partitions' registers at FF, and the top's input
+budgets count from its own mean, so this margin puts the hold delay of every
+ingress bit inside the partition and not at the top.
+
 The other targets of A0 are listed in the following table. Section 14 gives
 the two that change in B0.
 
