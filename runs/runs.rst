@@ -32,6 +32,10 @@ r10    71342fe  acs_port     GDS, sign-off    met       0         -5.0  0       
 r11    7d83b07  acs_station  GDS              -23.6     -23.6     met   0         0     154,654 core
 r12    32fcd8c  both         coverage         n/a       n/a       n/a   n/a       n/a   n/a
 r13    7d83b07  both         own checks       n/a       n/a       n/a   n/a       n/a   11,678 placed
+r14    fe48edc  acs_port     GDS, sign-off    +0.7      0         -4.6  0         0     25,166 core
+r14    fe48edc  acs_station  GDS, sign-off    +7.6      0         +9.5  0         0     154,654 core
+r14    337d6c1  acs_port     GDS, sign-off    +15.4     0         +4.7  0         0     25,166 core
+r14    337d6c1  acs_station  GDS, sign-off    +36.6     0         +7.6  0         0     154,654 core
 =====  =======  ===========  ===============  ========  ========  ====  ========  ====  ===========
 
 The r03 figure is the scan group, which the layout constraints time at the
@@ -39,8 +43,10 @@ core period. In the func mode as sign-off reads it, r03 gives -143.7 ps on the
 scan chain outputs, and the functional clock group has +17.5 ps. The r08 rows
 are func-mode figures as sign-off reads them.
 n/m marks a figure that the stage could have given but did not measure.
-From r10 on, hold is at FF as sign-off reads it (r10) or as the flow's
-extracted timing reads it (r11), and r10's setup is sign-off's verdict in
-both modes. The RTL is frozen at commit 78612ce (r13).
+From r10 on, hold is at FF as sign-off reads it (r10, r14) or as the flow's
+extracted timing reads it (r11), and the setup of r10 and r14 is sign-off's
+verdict in both modes. The figures of the last whole sign-off run of each
+level are kept in ``runs/signoff.csv``, which ``signoff run --record``
+writes and the sign-off command's record check compares later runs with. The RTL is frozen at commit 78612ce (r13).
 Area is the standard-cell area after synthesis (r01) or the core area at
 placement (r02, r03).
