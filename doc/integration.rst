@@ -263,10 +263,11 @@ This section lists what is open in this revision.
   253.584 x 103.140 um, and the top's die follows at 276.624 x 562.950 um.
   The current layouts still use the outline derived at synthesis (a die of
   253.152 x 102.6 um).
-* Both levels are routed to GDS. Partition hold at FF misses by 5 ps on the
-  north inputs, the top misses func-mode setup by about 24 ps on the scan
-  outputs of ``u_port0``, and the top's hold buffers exceed 8 % of its cell
-  area. The boundary figures of the views are therefore not final.
+* Both levels are routed to GDS and judged by whole sign-off runs (runs/r14).
+  Flat timing of the whole station misses func-mode setup at SS by 4.7 ps
+  on three ``egress_ready`` paths, because the top's own registers are
+  clocked before the partitions' registers. The boundary figures of the
+  views are therefore not final.
 * Throughput, latency, timing, IR drop and idle power are figures of the runs
   in ``runs/``, which the README lists.
 * The timing of the ``rst_n`` assertion edge (Section 1) is a chip
