@@ -36,9 +36,14 @@ synthesize = mkdir -p $(4) && start=$$(date +%s) && \
 # Layout
 # -----------------------------------------------------------------------------
 
+# The hold repair pads ends that already meet the margin, against coupling
+# that no limit asks for. It takes -hold_missed_only to stop that, which
+# left 10 hold buffers where 728 were added on the top's global routes.
+LAYOUT_ENVIRONMENT := HOLD_REPAIR_OPTIONS=-hold_missed_only
+
 # $(call layout,SCRIPT,LOG,ENVIRONMENT)
 layout = mkdir -p $(dir $(2)) && start=$$(date +%s) && \
-  { env $(3) $(LAYOUT_TOOL) -threads $(THREADS) -effort $(LAYOUT_EFFORT) -no_init -no_splash \
+  { env $(LAYOUT_ENVIRONMENT) $(3) $(LAYOUT_TOOL) -threads $(THREADS) -effort $(LAYOUT_EFFORT) -no_init -no_splash \
       -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; } && \
   echo "$$(( $$(date +%s) - start )) s" > $(dir $(2))runtime.txt
 
