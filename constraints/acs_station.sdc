@@ -25,6 +25,35 @@ if {$timing_mode ni {func shift}} {
 }
 
 # =============================================================================
+# Revision
+# =============================================================================
+
+# The stepping is named like the mode, in REVISION, and is A0 unless named.
+# B0 doubles the hold uncertainty and tightens the data transition limit.
+
+if {[info exists ::REVISION]} {
+  set revision $::REVISION
+} elseif {[info exists ::env(REVISION)]} {
+  set revision $::env(REVISION)
+} else {
+  set revision A0
+}
+
+switch -- $revision {
+  A0 {
+    set hold_uncertainty    5
+    set max_data_transition 160
+  }
+  B0 {
+    set hold_uncertainty    10
+    set max_data_transition 110
+  }
+  default {
+    error "acs_station.sdc: unknown revision $revision"
+  }
+}
+
+# =============================================================================
 # Clocks
 # =============================================================================
 
@@ -39,7 +68,7 @@ create_clock -name clk      -period $core_period [get_ports clk]
 create_clock -name apb_pclk -period $apb_period  [get_ports apb_pclk]
 
 set_clock_uncertainty -setup 28 [all_clocks]
-set_clock_uncertainty -hold  5  [all_clocks]
+set_clock_uncertainty -hold  $hold_uncertainty [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -65,7 +94,7 @@ if {$hold_test_inputs} {
 # Electrical limits and derates
 # =============================================================================
 
-set_max_transition 160 [current_design]
+set_max_transition $max_data_transition [current_design]
 set_max_transition -clock_path 60 [all_clocks]
 
 # Port environment
