@@ -40,17 +40,12 @@ PORT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 endif
 PORT_SDC ?= constraints/acs_port.sdc
 
-# The outline follows from the synthesized area until these fix it.
-CORE_ROWS  ?= 0
-CORE_SITES ?= 0
-
 PORT_NETLIST := $(PORT_DIR)/synth/$(PORT).v
 PORT_COMMON  := flow/common/settings.tcl flow/common/reports.tcl flow/common/checks.tcl \
                 flow/common/platform.mk flow/acs_port/setup.tcl tools/tools.mk
-PORT_ENV     := DESIGN=$(PORT) BUILD_DIR=$(PORT_DIR) SDC_FILE=$(PORT_SDC) NETLIST=$(PORT_NETLIST) \
-                CORE_ROWS=$(CORE_ROWS) CORE_SITES=$(CORE_SITES)
+PORT_ENV     := DESIGN=$(PORT) BUILD_DIR=$(PORT_DIR) SDC_FILE=$(PORT_SDC) NETLIST=$(PORT_NETLIST)
 SYNTH_SETTINGS  = $(TOOL_VERSIONS) $(SYNTH_EFFORT) $(DONT_USE) $(SLOW_LIBS)
-LAYOUT_SETTINGS = $(TOOL_VERSIONS) $(THREADS) $(LAYOUT_EFFORT) $(DONT_USE) $(SLOW_LIBS) $(CORE_ROWS) $(CORE_SITES)
+LAYOUT_SETTINGS = $(TOOL_VERSIONS) $(THREADS) $(LAYOUT_EFFORT) $(DONT_USE) $(SLOW_LIBS)
 # The top's rules take the layout settings under this name.
 PORT_SETTINGS   = $(LAYOUT_SETTINGS)
 

@@ -30,19 +30,17 @@ foreach inst [[block] getInsts] {
   set logic_area [expr {$logic_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-set core_area [expr {($logic_area * (1.0 + $tree_and_repair) + $macro_area) / $core_utilization}]
-if {$core_rows == 0} {
-  set core_width [expr {sqrt($core_area * $core_aspect)}]
-  set core_rows  [expr {int(ceil($core_width / $core_aspect / $row_height))}]
-  set core_sites [expr {int(ceil($core_width / $site_width))}]
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set core_rows   [expr {round($core_height / $row_height)}]
+set core_sites  [expr {round($core_width / $site_width)}]
+if {abs($core_rows * $row_height - $core_height) > 1e-6 || abs($core_sites * $site_width - $core_width) > 1e-6} {
+  error "floorplan: core $core_width x $core_height um is not a whole number of sites and rows"
 }
-set core_width  [expr {$core_sites * $site_width}]
-set core_height [expr {$core_rows * $row_height}]
-puts [format "Outline: logic %.1f um2 after scan, macros %.1f um2, core %.2f x %.2f um (%d rows, %d sites)" \
-  $logic_area $macro_area $core_width $core_height $core_rows $core_sites]
+puts [format "Outline: logic %.1f um2 after scan, macros %.1f um2, core %.3f x %.3f um (%d rows, %d sites), %.1f%% before the tree" \
+  $logic_area $macro_area $core_width $core_height $core_rows $core_sites \
+  [expr {100.0 * ($logic_area + $macro_area) / ($core_width * $core_height)}]]
 
-set die_width  [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
@@ -62,7 +60,7 @@ set replica_height [microns [[[lindex $replicas 0] getMaster] getHeight]]
 set row_width [expr {4 * $replica_width + $replica_pair_gap}]
 set row_left  [expr {$core_margin + $replica_centre * $core_width - $row_width / 2}]
 set row_left  [expr {$core_margin + round(($row_left - $core_margin) / $site_width) * $site_width}]
-set row_bottom [expr {$core_margin + $core_height - $replica_height}]
+set row_bottom [expr {floor(($core_margin + $core_height - $replica_height) / $replica_grid_y + 1e-6) * $replica_grid_y}]
 
 # The macro width is no whole number of sites, so each macro starts on the
 # next site after its neighbour.

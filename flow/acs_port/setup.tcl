@@ -9,19 +9,20 @@ set design acs_port
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The core follows from the synthesized area after the scan swap, with room
-# for the clock tree and repair, at the target utilization and aspect ratio.
-# Fixed row and site counts replace the derived outline once it is frozen.
-set core_utilization   0.46
-set core_aspect        2.5
-set tree_and_repair    0.15
-set core_rows          [expr {[info exists ::env(CORE_ROWS)] ? $::env(CORE_ROWS) : 0}]
-set core_sites         [expr {[info exists ::env(CORE_SITES)] ? $::env(CORE_SITES) : 0}]
+# The outline is frozen at RTL freeze. It follows from the measured placed
+# area of 11,678 um2 at 46 % utilization and an aspect ratio of 2.5, so that
+# no later netlist change moves an edge. The core is 4,656 sites by 374 rows.
+set die_width          253.584
+set die_height         103.140
 set core_margin        1.08
 
 set replica_master     fakeram7_128x64
 set replica_halo       2.0
 set replica_pair_gap   14.04
+
+# Replica pins lie on M4 tracks (0.048 um in y) only where the macro's
+# bottom edge is also on a row, which repeats every 2.16 um.
+set replica_grid_y     2.16
 
 # Centre of the replica row as a share of the core width, between the
 # header extraction and the slot checks.

@@ -29,12 +29,21 @@ set port_master [[lindex $partitions 0] getMaster]
 set port_width  [microns [$port_master getWidth]]
 set port_height [microns [$port_master getHeight]]
 
-set stack_pitch [snap_up [expr {$port_height + $stack_channel}] $stack_grid_y]
-set stack_top   [expr {$stack_base + ([llength $partitions] - 1) * $stack_pitch + $port_height}]
-set die_width   [snap_up [expr {$port_width + 2 * $side_channel}] $site_width]
-set die_height  [snap_up [expr {$stack_top + ($stack_pitch - $port_height) + $strip_height}] $row_height]
-puts [format "Outline: die %.3f x %.3f um, partition %.3f x %.3f um, stack pitch %.3f um" \
-  $die_width $die_height $port_width $port_height $stack_pitch]
+set stack_pitch  [snap_up [expr {$port_height + $stack_channel}] $stack_grid_y]
+set stack_top    [expr {$stack_base + ([llength $partitions] - 1) * $stack_pitch + $port_height}]
+set side_channel [expr {($die_width - $port_width) / 2.0}]
+set strip_space  [expr {$die_height - $stack_top - ($stack_pitch - $port_height)}]
+puts [format "Outline: die %.3f x %.3f um, partition %.3f x %.3f um, stack pitch %.3f um, side channels %.3f um" \
+  $die_width $die_height $port_width $port_height $stack_pitch $side_channel]
+
+# The partition's own outline is frozen too, so a mismatch here means an
+# old abstract.
+if {$side_channel < 0 || $side_channel > 12.0} {
+  error "floorplan: side channels of $side_channel um for a partition $port_width um wide"
+}
+if {$strip_space < $strip_height - 1e-6} {
+  error "floorplan: $strip_space um left for the strip, $strip_height um needed"
+}
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \

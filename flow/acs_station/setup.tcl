@@ -12,10 +12,11 @@ set partition_master acs_port
 set shadow_master    fakeram7_128x64
 set log_master       fakeram_256x128
 
-# Channels are at most 12 um wide. The stack pitch is rounded up to the y
-# grid, so the channels between partitions come out slightly wider than
-# the target below.
-set side_channel     11.520
+# The outline is frozen with the partition's. Channels are at most 12 um
+# wide. The stack pitch is rounded up to the y grid, so the channels between
+# partitions come out slightly wider than the target below.
+set die_width        276.624
+set die_height       562.950
 set stack_channel    11.520
 set stack_base       11.520
 set strip_height     92.160
@@ -77,6 +78,7 @@ set cts_max_skew     40
 set cts_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_wire_layer   M5
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set own_branch_buffer BUFx6f_ASAP7_75t_L
 set hold_margin      4
 set eco_hold_margin  2
 

@@ -38,6 +38,18 @@ foreach inst [[block] getInsts] {
 }
 
 # =============================================================================
+# Outline
+# =============================================================================
+
+# The outline is frozen in the level's settings.
+set faults {}
+set die_size [list [microns [$die dx]] [microns [$die dy]]]
+if {abs([lindex $die_size 0] - $die_width) > 1e-3 || abs([lindex $die_size 1] - $die_height) > 1e-3} {
+  lappend faults [format "die %.3f x %.3f um, frozen outline %.3f x %.3f um" {*}$die_size $die_width $die_height]
+}
+verdict outline $faults [format "die %.3f x %.3f um (%.0f um2)" {*}$die_size [expr [join $die_size *]]]
+
+# =============================================================================
 # Utilization and channels
 # =============================================================================
 
