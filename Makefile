@@ -113,7 +113,8 @@ $(PORT_DIR)/views/inputs.sha: $(PORT_VIEW_INPUT) FORCE
 	$(call update_stamp,$@,$< $(PORT_SDC) $(PORT_COMMON) flow/acs_port/views.tcl,$(LAYOUT_SETTINGS))
 
 PORT_VIEWS := $(PORT_DIR)/views/$(PORT).lef \
-              $(foreach corner,slow typical fast,$(PORT_DIR)/views/$(PORT)_$(corner).lib)
+              $(foreach corner,slow typical fast,$(PORT_DIR)/views/$(PORT)_$(corner).lib) \
+              $(foreach corner,slow typical fast,$(PORT_DIR)/views/$(PORT)_$(corner).latency)
 
 $(PORT_VIEWS) &: $(PORT_DIR)/views/inputs.sha
 	@echo "views $(PORT)"

@@ -36,7 +36,7 @@ set_wire_rc -clock -layer $cts_wire_layer
 
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # Legalization
 detailed_placement

@@ -28,6 +28,13 @@ if {[file exists $spef]} {
 }
 
 file mkdir $build_dir/views
+
+# Mean register clock latency behind the clock pin, which the top's tree
+# is balanced to
+set latency_file [open $build_dir/views/${design}_$corner.latency w]
+puts $latency_file [format "%.2f" [mean_clock_arrival clk]]
+close $latency_file
+
 write_timing_model -library_name ${design}_$corner $build_dir/views/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef

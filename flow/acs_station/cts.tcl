@@ -32,6 +32,106 @@ foreach master [list $shadow_master $log_master] {
 
 clock_tree_synthesis -buf_list $cts_buffers -max_skew $cts_max_skew
 
+# =============================================================================
+# Clock reference
+# =============================================================================
+
+# Mean clock arrival at the top's own registers and at the partitions'
+# registers, from each partition's clock pin and the mean latency behind it
+# that the routed partition gives.
+proc reference_gaps {} {
+  set gaps {}
+  dict for {corner pins} [::clock_arrival::sinks clk] {
+    set own [::clock_arrival::mean $pins]
+    set sum 0.0
+    set partitions [instances_of $::partition_master]
+    foreach inst $partitions {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins [$inst getName]/clk]]
+      if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no clock arrival at [$inst getName]/clk"
+      }
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+    }
+    set partition [expr {$sum / [llength $partitions] + $::partition_latency($corner)}]
+    dict set gaps $corner [list $own $partition]
+  }
+  return $gaps
+}
+
+foreach corner {slow fast} {
+  set latency_file [open $::env(PORT_LATENCY_[string toupper $corner])]
+  set partition_latency($corner) [string trim [read $latency_file]]
+  close $latency_file
+}
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set gaps_before [reference_gaps]
+
+# The tree balances the top's registers against the shortest clock path
+# that the partition's view gives, so they are clocked about a buffer delay
+# ahead of the partitions' registers. Port budgets count from the mean
+# arrival, and flat timing would count from a later mean than the top's own
+# run. Every trunk net on the way to a partition clock pin therefore drives
+# its other loads through one more buffer, which puts the top's registers
+# and SRAMs at the partitions' mean.
+set partition_clock_pins {}
+foreach inst [instances_of $partition_master] {
+  lappend partition_clock_pins [$inst findITerm clk]
+}
+set trunk_nets [dict create]
+foreach iterm $partition_clock_pins {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && ![dict exists $trunk_nets [$net getName]]} {
+    dict set trunk_nets [$net getName] $net
+    set driver [driver_of $net]
+    if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set delay_master [[ord::get_db] findMaster $own_branch_buffer]
+dict for {trunk_name trunk} $trunk_nets {
+  set branch_loads {}
+  foreach iterm [$trunk getITerms] {
+    if {[$iterm isOutputSignal] || $iterm in $partition_clock_pins} {
+      continue
+    }
+    set output [[$iterm getInst] findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [dict exists $trunk_nets [[$output getNet] getName]]} {
+      continue
+    }
+    lappend branch_loads $iterm
+  }
+  if {![llength $branch_loads]} {
+    continue
+  }
+
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $branch_loads {
+    lassign [pin_location $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name "[string map {. _} $trunk_name]_own"
+  set buffer [odb::dbInst_create [block] $delay_master ${name}_buffer]
+  set net [odb::dbNet_create [block] $name]
+  $net setSigType CLOCK
+  foreach iterm $branch_loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $trunk
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$sum_x / [llength $branch_loads]}] [expr {$sum_y / [llength $branch_loads]}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [llength $branch_loads] loads of $trunk_name moved behind [$buffer getName]"
+}
+
 # Each SRAM gets a clock buffer of its own beside its clock pin, driven from
 # the net above the leaf buffer of the nearest register on its old clock
 # net. The SRAM then sits one buffer below the same branch as that register.
@@ -71,9 +171,20 @@ foreach entry $sram_clocks {
 }
 global_connect
 
-set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer $cts_wire_layer
+estimate_parasitics -placement
+set gaps_after [reference_gaps]
+
+set report [open [stage_report cts clock_reference.rpt] w]
+puts $report [format "%-8s %-7s %12s %16s %8s" corner tree own_mean_ps partition_mean_ps gap_ps]
+foreach {tree gaps} [list before $gaps_before after $gaps_after] {
+  dict for {corner values} $gaps {
+    lassign $values own partition
+    puts $report [format "%-8s %-7s %12.1f %16.1f %8.1f" $corner $tree $own $partition [expr {$partition - $own}]]
+  }
+}
+close $report
 
 # =============================================================================
 # Repair
@@ -81,7 +192,7 @@ set_wire_rc -clock -layer $cts_wire_layer
 
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 

@@ -10,6 +10,7 @@ STATION_PORT_LIB ?= $(PORT_DIR)/views/$(PORT)_slow.lib
 STATION_PORT_FAST_LIB    ?= $(PORT_DIR)/views/$(PORT)_fast.lib
 STATION_PORT_TYPICAL_LIB ?= $(PORT_DIR)/views/$(PORT)_typical.lib
 STATION_PORT_GDS ?= $(PORT_DIR)/views/$(PORT).gds
+STATION_PORT_LATENCY := $(PORT_DIR)/views/$(PORT)_slow.latency $(PORT_DIR)/views/$(PORT)_fast.latency
 
 STATION_COMMON := flow/common/settings.tcl flow/common/reports.tcl flow/common/platform.mk \
                   flow/acs_station/setup.tcl flow/acs_port/scan.tcl
@@ -19,7 +20,8 @@ STATION_ENV    := DESIGN=$(STATION) BUILD_DIR=$(STATION_DIR) SDC_FILE=$(STATION_
                   MACRO_LEFS="$(MACRO_LEFS) $(STATION_PORT_LEF)" \
                   SLOW_LIBS="$(SLOW_LIBS) $(STATION_PORT_LIB)" \
                   FAST_LIBS="$(FAST_LIBS) $(STATION_PORT_FAST_LIB)" \
-                  TYPICAL_LIBS="$(TYPICAL_LIBS) $(STATION_PORT_TYPICAL_LIB)"
+                  TYPICAL_LIBS="$(TYPICAL_LIBS) $(STATION_PORT_TYPICAL_LIB)" \
+                  PORT_LATENCY_SLOW=$(word 1,$(STATION_PORT_LATENCY)) PORT_LATENCY_FAST=$(word 2,$(STATION_PORT_LATENCY))
 
 # -----------------------------------------------------------------------------
 # Floorplan, power grid and placement
@@ -95,7 +97,7 @@ place-station:     $(STATION_DIR)/place/$(STATION).odb
 # -----------------------------------------------------------------------------
 
 $(STATION_DIR)/cts/inputs.sha: $(STATION_DIR)/place/$(STATION).odb FORCE
-	$(call update_stamp,$@,$< $(STATION_VIEWS) $(STATION_SDC) $(STATION_COMMON) flow/acs_station/cts.tcl,$(PORT_SETTINGS))
+	$(call update_stamp,$@,$< $(STATION_VIEWS) $(STATION_PORT_LATENCY) $(STATION_SDC) $(STATION_COMMON) flow/acs_station/cts.tcl,$(PORT_SETTINGS))
 
 $(STATION_DIR)/cts/$(STATION).odb: $(STATION_DIR)/cts/inputs.sha
 	@echo "clock tree $(STATION)"

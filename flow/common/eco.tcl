@@ -32,7 +32,7 @@ set before [placement_snapshot]
 remove_fillers
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 

@@ -20,7 +20,7 @@ read_constraints
 global_route -congestion_report_file [stage_report route congestion.rpt]
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 

@@ -22,6 +22,15 @@ set supply_nets     {VDD VSS}
 set tap_distance    25.0
 
 # -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Options of the hold repair that only the layout tool's make include names.
+# They keep the repair to the ends under the margin, which is set from the
+# measured gap between the flow's hold slack and sign-off's.
+set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
+
+# -----------------------------------------------------------------------------
 # Stage helpers
 # -----------------------------------------------------------------------------
 
