@@ -201,6 +201,7 @@ synth-station: $(STATION_NETLIST)
 include flow/checks/simulation.mk
 include flow/checks/metrics.mk
 include flow/checks/idle_power.mk
+include flow/handoff.mk
 
 # =============================================================================
 # Continuous integration
@@ -330,12 +331,16 @@ SIGNOFF_OUT := $(BUILD)/signoff
 OWN_CHECKS  := scan-shift reset-x $(if $(wildcard flow/checks/metrics.mk),metrics flat-timing) \
                $(if $(wildcard flow/checks/idle_power.mk),idle-power)
 
+# A release run adds SIGNOFF_FLAGS=--release, and a run that moves the
+# figures adds --record.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff-port signoff-station own-checks
 signoff-port: final
-	signoff run signoff/$(PORT).toml --out $(SIGNOFF_OUT)/$(PORT)
+	signoff run signoff/$(PORT).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PORT)
 
 signoff-station: final-station
-	signoff run signoff/$(STATION).toml --out $(SIGNOFF_OUT)/$(STATION)
+	signoff run signoff/$(STATION).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(STATION)
 
 own-checks:
 	@failed=""; \

@@ -145,8 +145,5 @@ $(STATION_HANDOFF_VIEWS) &: $(STATION_DIR)/final/$(STATION).gds flow/acs_station
 	@echo "views $(STATION)"
 	@$(foreach corner,slow typical fast,$(call layout,flow/acs_station/views.tcl,$(STATION_DIR)/views/views_$(corner).log,$(STATION_ENV) VIEW_CORNER=$(corner)) && ) true
 
-# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC for each mode, of
-# both levels.
-.PHONY: views-station handoff
+.PHONY: views-station
 views-station: $(STATION_HANDOFF_VIEWS)
-handoff: final views-station

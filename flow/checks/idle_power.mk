@@ -5,7 +5,16 @@
 
 include tools/idlepower.mk
 
-IDLE_POWER_DIR   ?= $(BUILD)/checks/idle_power
+# A0 is checked on its final stage, a later revision (REVISION=B0) on the
+# outputs of its ECO stage, with reports in folders of its own. The
+# constraints read the revision from the environment of every session.
+REVISION ?= A0
+ifndef REVISION_NAME
+REVISION_NAME := $(shell echo '$(REVISION)' | tr A-Z a-z)
+endif
+REVISION_SUFFIX ?= $(if $(filter A0,$(REVISION)),,_$(REVISION_NAME))
+
+IDLE_POWER_DIR   ?= $(BUILD)/checks/idle_power$(REVISION_SUFFIX)
 IDLE_POWER_LIMIT ?= 15
 IDLE_POWER_SEED  ?= 1
 
@@ -25,11 +34,21 @@ idle_power_step = ( $(2) ) || { echo "FAIL idle-power $(1): $(3)"; exit 1; }
 # Each level is measured on its final database where one exists, else on its
 # routed one, and the top before routing on its clock tree stage. Wires are
 # then placement estimates, and before a clock tree the clocks stay ideal,
-# so that such figures are estimates.
+# so that such figures are estimates. A later revision is measured on the
+# routed databases of its ECO stage and the partition views of that stage.
 idle_power_stage = $(firstword $(foreach stage,final route,$(if $(wildcard $(1)/$(stage)/$(2).odb),$(stage))) $(3))
 
+ifeq ($(REVISION),A0)
 IDLE_POWER_STAGE         ?= $(call idle_power_stage,$(PORT_DIR),$(PORT),route)
 IDLE_POWER_STATION_STAGE ?= $(call idle_power_stage,$(STATION_DIR),$(STATION),cts)
+IDLE_POWER_PORT_VIEWS    ?= $(PORT_DIR)/views
+IDLE_POWER_ROUTED        := final route
+else
+IDLE_POWER_STAGE         ?= $(REVISION_NAME)
+IDLE_POWER_STATION_STAGE ?= $(REVISION_NAME)
+IDLE_POWER_PORT_VIEWS    ?= $(PORT_DIR)/$(REVISION_NAME)_views
+IDLE_POWER_ROUTED        := final route $(REVISION_NAME)
+endif
 
 IDLE_POWER_DB_$(PORT)        ?= $(PORT_DIR)/$(IDLE_POWER_STAGE)/$(PORT).odb
 IDLE_POWER_EXTRACT_$(PORT)   ?= 1
@@ -37,17 +56,18 @@ IDLE_POWER_TREE_$(PORT)      ?= 1
 IDLE_POWER_SCOPE_$(PORT)     := acs_station_tb.dut.u_port0
 IDLE_POWER_DEFINES_$(PORT)   :=
 IDLE_POWER_CASES_$(PORT)     := idle workload open_gate
-IDLE_POWER_ENV_$(PORT)        = $(PORT_ENV)
+IDLE_POWER_ENV_$(PORT)        = $(PORT_ENV) REVISION=$(REVISION)
 IDLE_POWER_VIEWS_$(PORT)     :=
 
 IDLE_POWER_DB_$(STATION)      ?= $(STATION_DIR)/$(IDLE_POWER_STATION_STAGE)/$(STATION).odb
-IDLE_POWER_EXTRACT_$(STATION) ?= $(if $(filter final route,$(IDLE_POWER_STATION_STAGE)),1,0)
+IDLE_POWER_EXTRACT_$(STATION) ?= $(if $(filter $(IDLE_POWER_ROUTED),$(IDLE_POWER_STATION_STAGE)),1,0)
 IDLE_POWER_TREE_$(STATION)    ?= $(if $(filter floorplan pdn place groute,$(IDLE_POWER_STATION_STAGE)),0,1)
 IDLE_POWER_SCOPE_$(STATION)   := acs_station_tb.dut
 IDLE_POWER_DEFINES_$(STATION) := IDLE_POWER_STATION
 IDLE_POWER_CASES_$(STATION)   := idle workload
-IDLE_POWER_VIEWS_$(STATION)   ?= $(PORT_DIR)/views/$(PORT).lef $(PORT_DIR)/views/$(PORT)_typical.lib
-IDLE_POWER_ENV_$(STATION)      = $(STATION_ENV) TYPICAL_LIBS="$(TYPICAL_LIBS) $(PORT_DIR)/views/$(PORT)_typical.lib"
+IDLE_POWER_VIEWS_$(STATION)   ?= $(IDLE_POWER_PORT_VIEWS)/$(PORT).lef $(IDLE_POWER_PORT_VIEWS)/$(PORT)_typical.lib
+IDLE_POWER_ENV_$(STATION)      = $(STATION_ENV) REVISION=$(REVISION) MACRO_LEFS="$(MACRO_LEFS) $(IDLE_POWER_PORT_VIEWS)/$(PORT).lef" \
+                                 TYPICAL_LIBS="$(TYPICAL_LIBS) $(IDLE_POWER_PORT_VIEWS)/$(PORT)_typical.lib"
 
 # $(call idle_power_note,LEVEL)
 idle_power_note = Database $(IDLE_POWER_DB_$(1)) with \

@@ -3,7 +3,20 @@
 # Metric checks, flat timing and their rejects targets
 # =============================================================================
 
-METRICS_DIR     ?= $(BUILD)/checks/metrics
+# -----------------------------------------------------------------------------
+# Revision
+# -----------------------------------------------------------------------------
+
+# A0 is checked on its final stage, a later revision (REVISION=B0) on the
+# outputs of its ECO stage, with reports in folders of its own. The
+# constraints read the revision from the environment of every session.
+REVISION ?= A0
+ifndef REVISION_NAME
+REVISION_NAME := $(shell echo '$(REVISION)' | tr A-Z a-z)
+endif
+REVISION_SUFFIX ?= $(if $(filter A0,$(REVISION)),,_$(REVISION_NAME))
+
+METRICS_DIR     ?= $(BUILD)/checks/metrics$(REVISION_SUFFIX)
 METRICS_REJECTS ?= $(METRICS_DIR)/rejects
 METRICS_CORNERS := slow fast
 
@@ -11,8 +24,15 @@ METRICS_CORNERS := slow fast
 # Inputs
 # -----------------------------------------------------------------------------
 
+ifeq ($(REVISION),A0)
 PORT_FINAL_DIR    ?= $(PORT_DIR)/final
 STATION_FINAL_DIR ?= $(STATION_DIR)/final
+METRICS_PORT_LEF  ?= $(STATION_PORT_LEF)
+else
+PORT_FINAL_DIR    ?= $(PORT_DIR)/$(REVISION_NAME)
+STATION_FINAL_DIR ?= $(STATION_DIR)/$(REVISION_NAME)
+METRICS_PORT_LEF  ?= $(PORT_DIR)/$(REVISION_NAME)_views/$(PORT).lef
+endif
 
 # Databases may be given as .odb or .def.
 METRICS_PORT_DB    ?= $(PORT_FINAL_DIR)/$(PORT).odb
@@ -21,8 +41,8 @@ METRICS_STATION_DB ?= $(STATION_FINAL_DIR)/$(STATION).odb
 METRICS_PORT_NETLIST    ?= $(PORT_FINAL_DIR)/$(PORT).v
 METRICS_STATION_NETLIST ?= $(STATION_FINAL_DIR)/$(STATION).v
 
-# The kit has one set of extraction rules, so one SPEF serves both corners
-# until the hand-off writes one per corner.
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+# The hand-off's SPEF of each corner is a copy of it.
 METRICS_PORT_SPEF_slow    ?= $(PORT_FINAL_DIR)/$(PORT).spef
 METRICS_PORT_SPEF_fast    ?= $(PORT_FINAL_DIR)/$(PORT).spef
 METRICS_STATION_SPEF_slow ?= $(STATION_FINAL_DIR)/$(STATION).spef
@@ -32,9 +52,9 @@ METRICS_STATION_SPEF_fast ?= $(STATION_FINAL_DIR)/$(STATION).spef
 # tree stage.
 METRICS_CASE_DB ?= $(PORT_DIR)/cts/$(PORT).odb
 
-METRICS_PORT_ENV    = DESIGN=$(PORT) BUILD_DIR=$(PORT_DIR) SDC_FILE=$(PORT_SDC)
-METRICS_STATION_ENV = DESIGN=$(STATION) BUILD_DIR=$(STATION_DIR) SDC_FILE=$(STATION_SDC) \
-                      MACRO_LEFS="$(MACRO_LEFS) $(STATION_PORT_LEF)"
+METRICS_PORT_ENV    = DESIGN=$(PORT) BUILD_DIR=$(PORT_DIR) SDC_FILE=$(PORT_SDC) REVISION=$(REVISION)
+METRICS_STATION_ENV = DESIGN=$(STATION) BUILD_DIR=$(STATION_DIR) SDC_FILE=$(STATION_SDC) REVISION=$(REVISION) \
+                      MACRO_LEFS="$(MACRO_LEFS) $(METRICS_PORT_LEF)"
 
 # -----------------------------------------------------------------------------
 # Sessions and verdicts
@@ -96,7 +116,7 @@ $(METRICS_DIR)/skew_%/check.rpt: FORCE
 $(METRICS_DIR)/flat_%/check.rpt: FORCE
 	@echo "flat timing $*"
 	@$(call metrics_session,flow/checks/flat_timing.tcl,$(@D),BUILD_DIR=$(STATION_DIR) SDC_FILE=$(STATION_SDC) \
-	  METRICS_CORNER=$* METRICS_REPORTS=$(@D) \
+	  REVISION=$(REVISION) METRICS_CORNER=$* METRICS_REPORTS=$(@D) \
 	  FLAT_PORT_NETLIST=$(METRICS_PORT_NETLIST) FLAT_STATION_NETLIST=$(METRICS_STATION_NETLIST) \
 	  FLAT_PORT_SPEF=$(METRICS_PORT_SPEF_$*) FLAT_STATION_SPEF=$(METRICS_STATION_SPEF_$*))
 
@@ -182,7 +202,7 @@ FLAT_TIMING_BAD := tests/cases/metrics/truncated_top.spef
 
 flat-timing-rejects:
 	@$(call metrics_reject,flat_timing,flow/checks/flat_timing.tcl,BUILD_DIR=$(STATION_DIR) \
-	  SDC_FILE=$(STATION_SDC) METRICS_CORNER=slow METRICS_REPORTS=$(METRICS_REJECTS)/flat_timing \
+	  SDC_FILE=$(STATION_SDC) REVISION=$(REVISION) METRICS_CORNER=slow METRICS_REPORTS=$(METRICS_REJECTS)/flat_timing \
 	  FLAT_PORT_NETLIST=$(METRICS_PORT_NETLIST) FLAT_STATION_NETLIST=$(METRICS_STATION_NETLIST) \
 	  FLAT_PORT_SPEF=$(METRICS_PORT_SPEF_slow) FLAT_STATION_SPEF=$(FLAT_TIMING_BAD),parasitics )
 

@@ -5,7 +5,19 @@
 
 include tools/simchecks.mk
 
-SIM_DIR ?= $(BUILD)/checks/simulation
+# =============================================================================
+# Revision
+# =============================================================================
+
+# A0 is checked on its final stage, a later revision (REVISION=B0) on the
+# outputs of its ECO stage, with reports in folders of its own.
+REVISION ?= A0
+ifndef REVISION_NAME
+REVISION_NAME := $(shell echo '$(REVISION)' | tr A-Z a-z)
+endif
+REVISION_SUFFIX ?= $(if $(filter A0,$(REVISION)),,_$(REVISION_NAME))
+
+SIM_DIR ?= $(BUILD)/checks/simulation$(REVISION_SUFFIX)
 STATION_PORT_LEF ?= $(PORT_DIR)/views/$(PORT).lef
 
 # =============================================================================
@@ -14,9 +26,14 @@ STATION_PORT_LEF ?= $(PORT_DIR)/views/$(PORT).lef
 
 # The final netlists are taken once they exist. Until then each level's
 # netlist is written from its placed database, with the scan outputs that
-# the check stage's copy leaves out.
+# the check stage's copy leaves out. A later revision has only its own.
+ifeq ($(REVISION),A0)
 SIM_PORT_NETLIST    ?= $(firstword $(wildcard $(PORT_DIR)/final/$(PORT).v) $(SIM_DIR)/netlists/$(PORT).v)
 SIM_STATION_NETLIST ?= $(firstword $(wildcard $(STATION_DIR)/final/$(STATION).v) $(SIM_DIR)/netlists/$(STATION).v)
+else
+SIM_PORT_NETLIST    ?= $(PORT_DIR)/$(REVISION_NAME)/$(PORT).v
+SIM_STATION_NETLIST ?= $(STATION_DIR)/$(REVISION_NAME)/$(STATION).v
+endif
 
 NETLIST_SCRIPT := flow/checks/scan_shift/write_netlist.tcl
 
@@ -39,6 +56,8 @@ $(SIM_CELLS): flow/checks/scan_shift/cell_models.py $(CELL_MODELS)
 # Scan shift
 # =============================================================================
 
+# The chains are stitched at placement, and an ECO stage keeps them, so
+# every revision is measured against the placement's chain reports.
 SCAN_DIR            := $(SIM_DIR)/scan_shift
 SCAN_PORT_REPORT    ?= $(PORT_DIR)/place/reports/scan_chains.rpt
 SCAN_PORT_ORDER     ?= $(PORT_DIR)/place/reports/scan_order.txt
