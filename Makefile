@@ -202,6 +202,7 @@ include flow/checks/simulation.mk
 include flow/checks/metrics.mk
 include flow/checks/idle_power.mk
 include flow/handoff.mk
+include flow/checks/throttle_case.mk
 
 # =============================================================================
 # Continuous integration

@@ -65,17 +65,20 @@
       "tb/acs_station_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 12,
+    "data": [
+      "tests/cases/throttle/wait_term.txt"
+    ],
+    "seconds": 13,
     "plusargs": [
       "+test=workload",
       "+test=read_burst",
       "+test=backpressure",
       "+test=small_tlp",
       "+test=ingress_gaps",
-      "+test=table_writes",
+      "+test=throttle_case +stream=tests/cases/throttle/wait_term.txt",
+      "+test=table_writes,window_move",
       "+test=core_reset",
-      "+test=apb_reset",
+      "+test=apb_reset,cut_write",
       "+test=log_overflow",
       "+test=drop_reasons",
       "+test=idle"
@@ -98,7 +101,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/acs_station/rules.mk",
+    "config": "flow/acs_station/setup.tcl",
     "sdc": [
       "constraints/acs_station.sdc"
     ]

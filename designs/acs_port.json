@@ -54,8 +54,10 @@
       "tb/acs_station_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 12,
+    "data": [
+      "tests/cases/throttle/wait_term.txt"
+    ],
+    "seconds": 13,
     "instance": "dut.u_port0",
     "plusargs": [
       "+test=workload",
@@ -63,9 +65,10 @@
       "+test=backpressure",
       "+test=small_tlp",
       "+test=ingress_gaps",
-      "+test=table_writes",
+      "+test=throttle_case +stream=tests/cases/throttle/wait_term.txt",
+      "+test=table_writes,window_move",
       "+test=core_reset",
-      "+test=apb_reset",
+      "+test=apb_reset,cut_write",
       "+test=log_overflow",
       "+test=drop_reasons",
       "+test=idle"

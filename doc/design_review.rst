@@ -10,7 +10,7 @@ Cascabel-ACS Station Design Review
 The station plan was reviewed before any design work by working concrete
 cases through it: ordinary traffic, limits and mode changes, and the area,
 pin and timing budgets. Findings R1 to R15 come from that review. A second
-review of the refined specification found cases C1 to C4. The plan and the
+review of the refined specification found cases C1 to C6. The plan and the
 specification were corrected for every finding, and each one is covered by a
 bench run, a check or a run record. Bench runs are named as in the
 Cascabel-ACS Station Specification, Section 13.1.
@@ -187,7 +187,34 @@ The findings are listed in the following table.
      - The link layer and crossbar streams restart after a core reset, and
        the first qf accepted after reset starts on a TLP boundary.
      - ``core_reset`` run
+   * - C5
+     - A table entry is moved from one PASID window to another under
+       traffic. The window base lies in both APB words (entry bits 31:24 and
+       43:32), so a header checked between the two words, or against
+       replicas written one half at a time, sees a window that is neither
+       the old nor the new one.
+     - serious
+     - Word 0 only loads the port's staging register, and word 1 commits the
+       whole entry to the shadow and to every replica in one write. Reads
+       return the shadow, never the staging register.
+     - ``window_move`` test in the ``table_writes`` run: probes from the
+       old, the new and both mixed windows, every verdict against the model
+   * - C6
+     - A table write to one port waits behind its egress back-pressure when
+       ``apb_presetn`` cuts it, and software then writes an entry of another
+       port. If the late acknowledge of the cut write were taken for the
+       next access, the second port's low word would be lost or its commit
+       acknowledged before its replicas hold the entry.
+     - serious
+     - The core side of the bridge finishes the cut access without an
+       acknowledge and takes the next access only after it. The cut write
+       completes in the core once its egress has room.
+     - ``cut_write`` test in the ``apb_reset`` run
 
 One risk was noted without a fault. LD holds the length decode and four
 doubling rounds and closes in one cycle at the slow corner only with SLVT. If
 it is split, the pipeline must still meet the latency rule.
+
+The C6 test also shows that every access after the APB reset waits for the
+cut write, so a write to the second port is held for as long as the first
+port's egress stays full. The Station Interface, Section 6, states this.

@@ -457,7 +457,10 @@ address or resource, and states where the order is free.
    * - Core-domain access in flight when ``apb_presetn`` asserts
      - The access completes in the core domain if its request had crossed,
        and its acknowledge is discarded. Whether a write in flight took
-       effect is free, so software repeats it after the APB reset.
+       effect is free, so software repeats it after the APB reset. The core
+       domain takes the next access only after the cut one has completed
+       there, so a table write that waits for its port's egress holds every
+       later core-domain access, to any port, until that egress has room.
    * - Log full with records from four ports
      - The top takes one record per cycle from the per-port buffers in
        round-robin order. While the log holds 256 records, each record taken

@@ -16,16 +16,17 @@
 #include <deque>
 #include <algorithm>
 
-static int S = 4, BUDGET = 28, LIMIT = 5; static bool REAL = false;
+static int S = 4, BUDGET = 28, LIMIT = 5, REAL = 0;
 // floor charged per known qf behind HX (its HX cycle), plain and open prefix run
 static int FLOOR = 0, FLOOR_OPEN = 0, UNKNOWN = 6, UNKNOWN_REST = 6, BUBBLE = 0;
-static const int NOSTART = 15;
+static const int NOSTART = 15, NO_WRITE = 31;
 
 struct Qf { bool present = false; int w = 0, st = 0, op = 0, age = 0, out = 0; };
 static int charge(const Qf &q) { if (!q.present) return 0; int f = q.op ? FLOOR_OPEN : FLOOR; return std::max(q.w, f); }
 struct State {
   bool ready = false; int cls = 0;
   Qf ir[2]; Qf ld, br, hx; int done = 0; bool pending = false; int cool = 15;
+  int wait = NO_WRITE;
 };
 
 static uint64_t packq(const Qf &q) {
@@ -39,18 +40,24 @@ static Qf unpackq(uint64_t v) {
 static uint64_t pack(const State &s) {
   uint64_t k = 0;
   k |= packq(s.ir[0]); k |= packq(s.ir[1]) << 10; k |= packq(s.ld) << 20; k |= packq(s.br) << 30; k |= packq(s.hx) << 40;
-  k |= uint64_t(s.done) << 50; k |= uint64_t(s.ready) << 53; k |= uint64_t(s.pending) << 54; k |= uint64_t(s.cool) << 55; k |= uint64_t(s.cls) << 59;
+  k |= uint64_t(s.done) << 50; k |= uint64_t(s.ready) << 53; k |= uint64_t(s.pending) << 54; k |= uint64_t(s.cls) << 59;
+  if (REAL == 3) k |= (uint64_t(s.wait & 15) << 55) | (uint64_t(s.wait >> 4) << 62);
+  else k |= uint64_t(s.cool) << 55;
   return k;
 }
 static State unpack(uint64_t k) {
   State s;
   s.ir[0] = unpackq(k & 1023); s.ir[1] = unpackq((k >> 10) & 1023); s.ld = unpackq((k >> 20) & 1023);
   s.br = unpackq((k >> 30) & 1023); s.hx = unpackq((k >> 40) & 1023);
-  s.done = (k >> 50) & 7; s.ready = (k >> 53) & 1; s.pending = (k >> 54) & 1; s.cool = (k >> 55) & 15; s.cls = (k >> 59) & 7;
+  s.done = (k >> 50) & 7; s.ready = (k >> 53) & 1; s.pending = (k >> 54) & 1; s.cls = (k >> 59) & 7;
+  if (REAL == 3) s.wait = int((k >> 55) & 15) | int(((k >> 62) & 1) << 4);
+  else s.cool = (k >> 55) & 15;
   return s;
 }
 
 static int worst_age = 0;
+static long hx_exits = 0;
+static int slots_assigned = 0;
 
 // returns false on a latency violation
 static bool step(const State &s, bool valid, const Qf &in, bool hold, State &n) {
@@ -67,11 +74,13 @@ static bool step(const State &s, bool valid, const Qf &in, bool hold, State &n) 
     bool preassign = (!hx_valid || leave_open) && !(s.br.st && !ld_valid);
     if (preassign && !hold) pre = std::min(S - remaining, spare);
   }
+  slots_assigned = used_here + pre;
   if (leave) {
     if (s.hx.age != NOSTART) {
       worst_age = std::max(worst_age, s.hx.age);
       if (s.hx.age > LIMIT) return false;
     }
+    hx_exits++;
   }
   bool br_load = ld_valid && (!br_valid || take_br);
   bool ir_valid = s.ir[0].present;
@@ -125,13 +134,88 @@ static bool step(const State &s, bool valid, const Qf &in, bool hold, State &n) 
   return true;
 }
 
+// ----------------------------------------------------------------------------
+// Stream of a violation
+// ----------------------------------------------------------------------------
+
+// One line per accepted qf, in order: the cycles with ingress_valid low
+// before it is offered, the DW class of its first unit, its groups, whether
+// it ends in a straddling header or an open prefix run, and the cycle after
+// the first acceptance before which the specified rule (the wait charged S,
+// no bubble) does not accept it. A gap counts only the cycles in which ready
+// was high, so a testbench that offers the qf after the gap meets the same
+// ready as the model. A bubble is given by its cycle after the first
+// acceptance.
+static bool write_stream(const char *name, int argc, char **argv,
+                         const std::vector<std::pair<uint64_t, uint64_t>> &path,
+                         const std::vector<Qf> *choices) {
+  std::vector<Qf> qfs;
+  std::vector<int> gaps, holds;
+  int cycle = 0, first_accept = -1, last_accept = -1, last_free = -1, late_age = 0;
+  hx_exits = 0;
+  for (size_t i = 0; i < path.size(); i++) {
+    State s = unpack(path[i].first), n;
+    int hold = path[i].second & 1, valid = (path[i].second >> 1) & 1, c = path[i].second >> 3;
+    Qf in = (valid && s.ready) ? choices[s.cls][c] : Qf();
+    if (hold) holds.push_back(cycle);
+    if (valid && s.ready) {
+      gaps.push_back(last_accept < 0 ? 0 : std::max(0, last_free - last_accept));
+      qfs.push_back(in);
+      qfs.back().out = s.cls;
+      if (first_accept < 0) first_accept = cycle;
+      last_accept = cycle;
+    } else if (s.ready) {
+      last_free = cycle;
+    }
+    if (!step(s, valid, in, hold, n)) late_age = s.hx.age;
+    cycle++;
+  }
+  long late_qf = hx_exits;
+
+  // Replay under the specified rule
+  std::vector<int> accepted;
+  int saved_bubble = BUBBLE;
+  BUBBLE = S;
+  State s;
+  int offer = 0;
+  for (int t = 0; t < 64 * int(qfs.size()) + 64 && accepted.size() < qfs.size(); t++) {
+    State n;
+    bool take = t >= offer && s.ready;
+    Qf in;
+    if (take) {
+      in = qfs[accepted.size()];
+      in.out = accepted.size() + 1 < qfs.size() ? qfs[accepted.size() + 1].out : 0;
+    }
+    if (!step(s, t >= offer, in, false, n)) { fprintf(stderr, "the specified rule breaks the stream\n"); return false; }
+    if (take) {
+      accepted.push_back(t);
+      if (accepted.size() < qfs.size()) offer = t + 1 + gaps[accepted.size()];
+    }
+    s = n;
+  }
+  BUBBLE = saved_bubble;
+  if (accepted.size() != qfs.size()) { fprintf(stderr, "the specified rule does not take the stream\n"); return false; }
+
+  FILE *out = fopen(name, "w");
+  if (!out) { perror(name); return false; }
+  fprintf(out, "# Generated by: throttle_search");
+  for (int i = 1; i < argc; i++) fprintf(out, " %s", argv[i]);
+  fprintf(out, "\n# qf GAP START GROUPS STRADDLE OPEN ACCEPT\n");
+  for (size_t i = 0; i < qfs.size(); i++)
+    fprintf(out, "qf %d %d %d %d %d %d\n", gaps[i], qfs[i].out, qfs[i].w, qfs[i].st, qfs[i].op, accepted[i] - accepted[0]);
+  for (int at : holds) fprintf(out, "hold %d\n", at - first_accept);
+  fprintf(out, "late %ld %d\n", late_qf, late_age);
+  fclose(out);
+  return true;
+}
+
 int main(int argc, char **argv) {
   // Arguments: slots, budget, group limits (1), floor, open-run floor, charge
   // of the new qf, table size (log2), charge of other undecoded qfs, charge
-  // of a waiting straddle
+  // of a waiting straddle, and a file for the stream of a violation
   if (argc > 1) S = atoi(argv[1]);
   if (argc > 2) BUDGET = atoi(argv[2]);
-  if (argc > 3) REAL = atoi(argv[3]) != 0;
+  if (argc > 3) REAL = atoi(argv[3]);
   if (argc > 4) FLOOR = atoi(argv[4]);
   if (argc > 5) FLOOR_OPEN = atoi(argv[5]);
   if (argc > 6) UNKNOWN = atoi(argv[6]);
@@ -140,6 +224,14 @@ int main(int argc, char **argv) {
   // A qf whose first unit starts at DW c holds at most (15 - c) / 3 + 1
   // groups, and the qf after it starts at DW c + 3w - 16 or later. Starts are
   // tracked in the classes 0, 1, 2, 3 and 4 or more.
+  // Group limits 2 keep only the qfs that a link layer can send: a last
+  // header that does not straddle ends within the qf, the header after an
+  // open prefix run takes at least DW 0 to 2 of the next qf, and a qf with no
+  // group start is carried into the next only from inside a long TLP.
+  // Group limits 3 add the write scheduler's rule to these: a bubble comes
+  // only 16 cycles after a write request, if every cycle since has
+  // assigned a slot. Otherwise a bubble may fall in any cycle, at most once
+  // in 16.
   std::vector<Qf> choices[5];
   const int cmin[5] = {0, 1, 2, 3, 4};
   for (int c = 0; c < 5; c++)
@@ -149,6 +241,11 @@ int main(int argc, char **argv) {
           for (int out = 0; out < 5; out++) {
             if (op && !st) continue;
             if ((st || op) && w == 0) continue;
+            if (REAL >= 2) {
+              if (!st && w > 0 && cmin[c] + 3 * w > 16) continue;
+              if (op && out < 3) continue;
+              if (w == 0 && out > 0 && c != 4) continue;
+            }
             if (REAL) {
               int maxw = (15 - cmin[c]) / 3 + 1;
               if (w > maxw) continue;
@@ -165,35 +262,62 @@ int main(int argc, char **argv) {
   const uint64_t cap = uint64_t(1) << cap_bits;
   std::vector<uint64_t> table(cap, 0);
   uint64_t stored = 0;
-  auto insert = [&](uint64_t key) -> bool {
+
+  // With a stream file, each state also keeps the slot of the state before
+  // it and the input that led there, in another table of the same size.
+  const char *stream_file = argc > 10 ? argv[10] : nullptr;
+  const uint64_t ROOT = ~uint64_t(0);
+  std::vector<uint64_t> parent(stream_file ? cap : 0, 0);
+  auto slot_of = [&](uint64_t key) -> uint64_t {
+    uint64_t v = key + 1;
+    uint64_t h = (v * 0x9E3779B97F4A7C15ull) >> (64 - cap_bits);
+    while (table[h] != v) h = (h + 1) & (cap - 1);
+    return h;
+  };
+  auto insert = [&](uint64_t key, uint64_t link) -> bool {
     uint64_t v = key + 1;
     uint64_t h = (v * 0x9E3779B97F4A7C15ull) >> (64 - cap_bits);
     while (true) {
-      if (table[h] == 0) { table[h] = v; stored++; return true; }
+      if (table[h] == 0) { table[h] = v; stored++; if (stream_file) parent[h] = link; return true; }
       if (table[h] == v) return false;
       h = (h + 1) & (cap - 1);
     }
   };
   State init; uint64_t k0 = pack(init);
   std::vector<uint64_t> layer{k0}, next;
-  insert(k0);
+  insert(k0, ROOT);
   int depth = 0;
   while (!layer.empty()) {
     next.clear();
     for (uint64_t k : layer) {
       State s = unpack(k);
-      for (int hold = 0; hold <= (s.cool == 15 ? 1 : 0); hold++)
+      uint64_t here = stream_file ? slot_of(k) : 0;
+      bool forced = REAL == 3 && s.wait == 16;
+      for (int request = 0; request <= (REAL == 3 && s.wait == NO_WRITE ? 1 : 0); request++)
+      for (int hold = forced; hold <= (REAL == 3 ? forced : s.cool == 15); hold++)
         for (int valid = 0; valid <= 1; valid++) {
           size_t nc = (valid && s.ready) ? choices[s.cls].size() : 1;
           for (size_t c = 0; c < nc; c++) {
             State n;
             Qf in = (valid && s.ready) ? choices[s.cls][c] : Qf();
+            uint64_t input = (uint64_t(c) << 3) | (uint64_t(request) << 2) | (uint64_t(valid) << 1) | uint64_t(hold);
             if (!step(s, valid, in, hold, n)) {
               printf("S=%d budget=%d floor=%d floor_open=%d unknown=%d/%d bubble=%d real=%d: VIOLATION (age > %d) at depth %d after %llu states\n", S, BUDGET, FLOOR, FLOOR_OPEN, UNKNOWN, UNKNOWN_REST, BUBBLE, REAL, LIMIT, depth, (unsigned long long)stored);
+              if (stream_file) {
+                std::vector<std::pair<uint64_t, uint64_t>> path{{k, input}};
+                for (uint64_t at = here; parent[at] != ROOT; at = parent[at] >> 16)
+                  path.push_back({table[parent[at] >> 16] - 1, parent[at] & 0xFFFF});
+                std::reverse(path.begin(), path.end());
+                if (!write_stream(stream_file, argc, argv, path, choices)) return 2;
+              }
               return 1;
             }
+            if (REAL == 3) {
+              int wait = request ? 0 : s.wait;
+              n.wait = (hold || wait == NO_WRITE || slots_assigned == 0) ? NO_WRITE : wait + 1;
+            }
             uint64_t nk = pack(n);
-            if (insert(nk)) next.push_back(nk);
+            if (insert(nk, (here << 16) | input)) next.push_back(nk);
           }
         }
       if (stored > cap / 10 * 7) { printf("table full at %llu states\n", (unsigned long long)stored); return 2; }
