@@ -205,24 +205,29 @@ the top alone is not judged.
 8 Hand-Off Views
 ================
 
-The Makefile builds the hand-off views of both levels. They are listed in the
-following table.
+``make handoff`` builds one package for each revision in
+``build/handoff/a0`` and ``build/handoff/b0``, with a manifest of every
+file's size and SHA-256 (``make handoff-check`` compares a package with it).
+Each package holds the files listed in the following table.
 
-==========  ====================================  ==============================
-View        Content                               Corners or modes
-==========  ====================================  ==============================
-GDS         layout, partitions merged at the top  none
-LEF         abstract of each level                none
-Liberty     timing model of each level            slow, typical and fast
-netlist     Verilog netlist after routing         none
-SPEF        extracted parasitics                  one set for every corner
-SDC         constraints of each level             ``func`` and ``shift``
-==========  ====================================  ==============================
+===========  ==========================================  ==========================
+File         Content                                     Corners or modes
+===========  ==========================================  ==========================
+.odb, .def   routed database of each level               none
+.gds         layout, partitions merged at the top        none
+.lef         abstract of the partition                   none
+.lib         timing model of the partition               slow, typical and fast
+.v           netlist of each level after routing         none
+.spef        extracted parasitics of each level          slow, typical and fast
+.sdc         constraints of each level                   ``func`` and ``shift``
+===========  ==========================================  ==========================
 
-The slow corner is SS 0.63 V 100 C and the fast corner FF 0.77 V 0 C. The
-SRAM views are typical only and carry a 10 % derate, so figures that rest on
-them are estimates. The A0 and B0 databases are handed off with these views.
-
+The slow corner is SS 0.63 V 100 C and the fast corner FF 0.77 V 0 C. Each
+timing model is written in a session of its own corner, from constraints
+without driving cells. The kit has one set of extraction rules, so the three
+SPEF files of a level hold the same wires. The SRAM views are typical only
+and carry a 10 % derate, so figures that rest on them are estimates, and so
+are the top's figures that rest on the partition's timing model.
 
 9 Boundary Timing
 =================
@@ -231,9 +236,11 @@ The budgets at the top's pins are given in the Station Interface, Section 3.
 They assume a ``BUFx2_ASAP7_75t_L`` driver and a 10 fF load on every port,
 and they count from the mean clock arrival at the station's registers. The
 APB ports and ``log_interrupt`` are timed against ``apb_pclk`` with 5 ns
-each way. Inside, each partition takes its west and east inputs with a hold
-margin of 20 ps before its own mean clock arrival, which covers the top's own
-registers being clocked up to 15 ps earlier than the partitions' at FF. The crossings between the two clocks are inside the station, and
+each way. Inside, the top's own registers are clocked at the partitions' mean
+register latency, so that the top's run and flat timing count from one
+reference, and each partition takes its west and east inputs with a hold
+margin of 20 ps before its own mean clock arrival. The crossings between the
+two clocks are inside the station, and
 ``rst_n`` and ``apb_presetn`` are treated as asynchronous inputs.
 
 The station can also be timed flat (``make flat-timing``). The partition and

@@ -487,6 +487,15 @@ pins, with the partition insertion delay taken from the partition's timing
 view. The skew targets are 80 ps within a partition and 100 ps across the
 hierarchy, and the maximum clock transition is 60 ps.
 
+Both levels count their port budgets from one reference, the partitions'
+mean register clock arrival. The routed partition gives its mean register
+latency behind the clock pin for each corner (278 ps at SS and 161 ps at FF).
+The tree builder balances the top's registers against the shortest path in
+the view, which left them about 25 ps (SS) ahead of the partitions' mean.
+Every trunk net on the way to a partition clock pin therefore drives its
+other loads through one more buffer, and the top's registers and SRAMs hang
+below it.
+
 9.2 Clock Gating
 ----------------
 
@@ -581,7 +590,11 @@ The eleven 512-bit stage registers and the second entries of the ingress and
 egress buffers hold about 6,650 flops. The slot fields, the replica read data
 and the control hold about 1,950 more. A 1:2.5 rectangle of 16,140 um2
 measures 201 x 80 um, so the outline is about 200 x 80 um. It is fixed at RTL
-freeze from the measured area.
+freeze from the measured area. At freeze the placed area (cells, taps and
+replicas) was 11,678 um2, and 46 % utilization at 1:2.5 gives a core of
+251.424 x 100.980 um (4,656 sites by 374 rows) in a die of 253.584 x 103.140
+um. The top's die is then 276.624 x 562.950 um with channels of 11.52 um.
+Both outlines are fixed figures of the floorplan scripts.
 
 The pins are placed by edge as listed in the following table.
 
@@ -661,10 +674,11 @@ registers sit on the free clock branch and need hold delay at FF, which the
 larger inside share leaves room for at SS.
 
 Hold at the partition's west and east inputs is timed for data 20 ps before
-the partition's mean clock arrival. The top's own registers are clocked
-about 15 ps before the partitions' registers at FF, and the top's input
-budgets count from its own mean, so this margin puts the hold delay of every
-ingress bit inside the partition and not at the top.
+the partition's mean clock arrival. The top's registers are clocked within
+about 10 ps of that mean, and flat timing read hold inside a partition up to
+6 ps worse than the partition's own run. The margin keeps the hold delay of
+every ingress bit inside the partition, where B0's 5 ps of added hold
+uncertainty also falls.
 
 The other targets of A0 are listed in the following table. Section 14 gives
 the two that change in B0.
@@ -728,15 +742,22 @@ Run               Content
                   headers with every pattern of failing reads, with and
                   without ingress gaps
 ``ingress_gaps``  single-cycle ingress gaps after straddling headers
+``throttle_case`` the stream of ``tests/cases/throttle/wait_term.txt``, which
+                  the throttle search found, with every qf accepted in the
+                  cycle that the throttle rule of Section 3.3 gives
 ``table_writes``  writes in mid-traffic, to the entry in use under back-pressure,
                   to an idle port with its root gate closed, and into sparse
-                  traffic, where every qf must keep the nominal 10 cycles
+                  traffic, where every qf must keep the nominal 10 cycles, and
+                  (``window_move``) an entry moved between PASID windows
+                  under traffic
 ``core_reset``    ``rst_n`` alone in mid-traffic and inside a TLP, resets one
                   edge apart across a notice cycle, a reset while every root
                   gate is closed, access in the first cycle after the reset
                   and after the clear
 ``apb_reset``     ``apb_presetn`` alone in mid-traffic, access in the first cycle
-                  after the reset
+                  after the reset, and (``cut_write``) a table write cut by
+                  the reset while it waits for egress, then a write to another
+                  port
 ``log_overflow``  log full with records from four ports, wrap, free and refill
 ``drop_reasons``  every reason code and decoded type with OHC, trailers and
                   prefixes, six failing reads in one qf with every notice

@@ -36,7 +36,9 @@ r14    fe48edc  acs_port     GDS, sign-off    +0.7      0         -4.6  0       
 r14    fe48edc  acs_station  GDS, sign-off    +7.6      0         +9.5  0         0     154,654 core
 r14    337d6c1  acs_port     GDS, sign-off    +15.4     0         +4.7  0         0     25,166 core
 r14    337d6c1  acs_station  GDS, sign-off    +36.6     0         +7.6  0         0     154,654 core
-r15    8d842c5  both         testbench        n/a       n/a       n/a   n/a       n/a   n/a
+r15    74a5ccb  both         testbench        n/a       n/a       n/a   n/a       n/a   n/a
+r16    8d842c5  acs_port     GDS, sign-off    +24.7     0         +5.6  0         0     25,389 core
+r16    8d842c5  acs_station  GDS, sign-off    +22.2     0         +2.5  0         0     155,705 core
 =====  =======  ===========  ===============  ========  ========  ====  ========  ====  ===========
 
 The r03 figure is the scan group, which the layout constraints time at the

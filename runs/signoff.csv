@@ -6,19 +6,19 @@ acs_port,bench_ingress_gbps,543.4
 acs_port,bench_read_burst_gbps,474.4
 acs_port,bench_traffic_end_ns,6651.9
 acs_port,bench_traffic_start_ns,3826.4
-acs_port,cell_area_um2,10195.8
-acs_port,core_area_um2,25166.2
-acs_port,die_area_um2,25929.1
+acs_port,cell_area_um2,10121.9
+acs_port,core_area_um2,25388.8
+acs_port,die_area_um2,26154.7
 acs_port,excepted_endpoints,8
 acs_port,exceptions,4
-acs_port,hold_slack_ns,0.004708
+acs_port,hold_slack_ns,0.005598
 acs_port,max_delays_ns,10.941
 acs_port,period_ns,0.941
-acs_port,power_mw,30.6136
-acs_port,setup_slack_ns,0.015375
+acs_port,power_mw,30.6913
+acs_port,setup_slack_ns,0.024696
 acs_port,synth_cells,50919
 acs_port,timed_endpoints,57864
-acs_port,wire_length_um,560694
+acs_port,wire_length_um,561262
 acs_station,bench_cycles,10835
 acs_station,bench_idle_end_ns,6992.9
 acs_station,bench_idle_start_ns,4637.9
@@ -26,16 +26,16 @@ acs_station,bench_ingress_gbps,543.4
 acs_station,bench_read_burst_gbps,474.4
 acs_station,bench_traffic_end_ns,6651.9
 acs_station,bench_traffic_start_ns,3826.4
-acs_station,cell_area_um2,2314.81
-acs_station,core_area_um2,154654
-acs_station,die_area_um2,154654
+acs_station,cell_area_um2,2274.01
+acs_station,core_area_um2,155705
+acs_station,die_area_um2,155725
 acs_station,excepted_endpoints,356
 acs_station,exceptions,10
-acs_station,hold_slack_ns,0.007628
+acs_station,hold_slack_ns,0.002453
 acs_station,max_delays_ns,10.941
 acs_station,period_ns,0.941
-acs_station,power_mw,163.858
-acs_station,setup_slack_ns,0.036629
+acs_station,power_mw,164.006
+acs_station,setup_slack_ns,0.022171
 acs_station,synth_cells,6467
 acs_station,timed_endpoints,21474
-acs_station,wire_length_um,390363
+acs_station,wire_length_um,390757
