@@ -203,6 +203,7 @@ include flow/checks/metrics.mk
 include flow/checks/idle_power.mk
 include flow/handoff.mk
 include flow/checks/throttle_case.mk
+include flow/b0/b0.mk
 
 # =============================================================================
 # Continuous integration
@@ -351,7 +352,7 @@ own-checks:
 
 signoff:
 	@failed=""; \
-	  for step in signoff-port signoff-station own-checks; do \
+	  for step in signoff-port signoff-station own-checks signoff-b0-port signoff-b0-station own-checks-b0; do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	  done; \
 	  if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi; \
