@@ -68,7 +68,8 @@ throttle-case: $(THROTTLE_CASE_DIR)/mutant/port_front.sv $(THROTTLE_CASE_STREAM)
 	@$(call simulate,$(THROTTLE_CASE_DIR)/mutant/files.f,acs_station_tb,$(THROTTLE_CASE_DIR)/mutant/run.log,,$(THROTTLE_CASE_ARGS)) || true
 	@grep -E '^(latency|MISMATCH|BENCH)' $(THROTTLE_CASE_DIR)/rtl/run.log | sed 's/^/rtl:    /'
 	@grep -E '^(latency|MISMATCH|BENCH)' $(THROTTLE_CASE_DIR)/mutant/run.log | sed 's/^/mutant: /'
-	@test "$$(grep -v '^poppy' $(THROTTLE_CASE_DIR)/rtl/run.log | tail -1)" = "BENCH PASS" || \
+	@grep -q '^BENCH PASS$$' $(THROTTLE_CASE_DIR)/rtl/run.log && \
+	  ! grep -q -E '^(BENCH FAIL|MISMATCH)' $(THROTTLE_CASE_DIR)/rtl/run.log || \
 	  { echo "FAIL throttle-case: the RTL does not pass"; exit 1; }
 	@grep -q '^BENCH FAIL' $(THROTTLE_CASE_DIR)/mutant/run.log && \
 	  grep -q '^MISMATCH' $(THROTTLE_CASE_DIR)/mutant/run.log || \
