@@ -257,26 +257,72 @@ the hold-buffer area (under 8 % of the standard-cell area at each level) and
 the plain channels (12 um).
 
 
-10 Status
+10 Figures by Revision
+======================
+
+The clock reaches each partition's clock pin with the latencies in the
+following table, measured on the routed top with the partitions' timing
+views (A0, r16). The partition's mean register latency behind its pin is
+277 ps at SS and 161 ps at FF, and the top's own registers are clocked at a
+mean of 472 ps at SS and 285 ps at FF. B0 keeps the clock tree of A0.
+
+==========  ===========  ===========
+Partition   SS (ps)      FF (ps)
+==========  ===========  ===========
+u_port0     185.6        121.3
+u_port1     175.9        112.4
+u_port2     182.6        110.3
+u_port3     189.4        117.3
+==========  ===========  ===========
+
+The static IR drop and the power of each level are given in the following
+table (A0, r16). The drop limit of 3 % per rail is shared as 1.5 % for the
+partitions and 1.5 % for the top. Power is at TT over the bench's workload,
+with the SRAMs counted at 3 mW (128 x 64) and 6 mW (256 x 128), so power and
+the drop that follows from it are estimates. The top's power includes its
+four partitions.
+
+=====================  ==============  ==============  ==============
+Figure                 Partition       Top             Sum
+=====================  ==============  ==============  ==============
+IR drop, VDD           0.29 %          1.22 %          1.51 %
+IR drop, VSS           0.29 %          1.16 %          1.44 %
+Power, workload        30.7 mW         164.0 mW        164.0 mW
+=====================  ==============  ==============  ==============
+
+B0 is an ECO on the routed A0 databases of both levels (runs/r17). The
+clock tree, every register and macro, the pins and the outline are those of
+A0, so the pin map, the budgets and the clock latencies above hold for both
+revisions. The ECO changed the cells listed in the following table.
+
+=============================  ============  ============
+Change                         acs_port      acs_station
+=============================  ============  ============
+Cells added (hold buffers)     1,702         7
+Cells resized                  145           21
+A0 cells moved                 12 (0.02 %)   13 (0.04 %)
+Nets routed again              3,702         63
+=============================  ============  ============
+
+At the top, the 14 drivers of the long M7 wires that cross a partition were
+resized to ``BUFx24_ASAP7_75t_SL`` for the 110 ps transition limit. The B0
+partition's timing views are written from its B0 database at the B0
+revision of the constraints.
+
+11 Status
 =========
 
-This section lists what is open in this revision.
+This section lists what is closed and open in each revision.
 
+* A0 is signed off (runs/r16). Both levels give SIGNOFF PASS on the frozen
+  outline (partition die 253.584 x 103.140 um, top die 276.624 x 562.950
+  um), and the project's own checks pass, flat timing included.
+* B0 is described in runs/r17, with what the ECO changed at each level and
+  what is still open.
 * ``HEADER_SLOTS`` is 4. Three slots would come nearer the cell estimate but
   cannot hold the latency rule with table writes, so the partition stays at
   about 1.9 times its estimate.
-* The RTL is frozen. The partition outline that 46 % utilization gives from
-  the measured placed area is a core of 251.424 x 100.980 um in a die of
-  253.584 x 103.140 um, and the top's die follows at 276.624 x 562.950 um.
-  The current layouts still use the outline derived at synthesis (a die of
-  253.152 x 102.6 um).
-* Both levels are routed to GDS and judged by whole sign-off runs (runs/r14).
-  Flat timing of the whole station misses func-mode setup at SS by 4.7 ps
-  on three ``egress_ready`` paths, because the top's own registers are
-  clocked before the partitions' registers. The boundary figures of the
-  views are therefore not final.
 * Throughput, latency, timing, IR drop and idle power are figures of the runs
   in ``runs/``, which the README lists.
 * The timing of the ``rst_n`` assertion edge (Section 1) is a chip
   requirement still to be checked in the constraints.
-* The B0 ECO has not been run.

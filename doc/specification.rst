@@ -730,43 +730,43 @@ the log contents of every port, and it tests each partition where it stands
 in the station. Every run without egress back-pressure asserts the latency
 rule on every qf. The runs are listed in the following table.
 
-================  ===============================================================
-Run               Content
-================  ===============================================================
-``workload``      sustained mix of Section 12, prints ``FIGURE ingress_gbps``
-``read_burst``    back-to-back 3 and 4 DW reads, prints ``FIGURE read_burst_gbps``
-``backpressure``  random egress stalls, a long stall with the ingress idle, a
-                  crossbar that raises ``egress_ready`` only after
-                  ``egress_valid``, one notice and count per drop
-``small_tlp``     3-DW reads and NOPs, six starts per qf after 0 to 3 carried
-                  headers with every pattern of failing reads, with and
-                  without ingress gaps
-``ingress_gaps``  single-cycle ingress gaps after straddling headers
-``throttle_case`` the stream of ``tests/cases/throttle/wait_term.txt``, which
-                  the throttle search found, with every qf accepted in the
-                  cycle that the throttle rule of Section 3.3 gives
-``table_writes``  writes in mid-traffic, to the entry in use under back-pressure,
-                  to an idle port with its root gate closed, and into sparse
-                  traffic, where every qf must keep the nominal 10 cycles, and
-                  (``window_move``) an entry moved between PASID windows
-                  under traffic
-``core_reset``    ``rst_n`` alone in mid-traffic and inside a TLP, resets one
-                  edge apart across a notice cycle, a reset while every root
-                  gate is closed, access in the first cycle after the reset
-                  and after the clear
-``apb_reset``     ``apb_presetn`` alone in mid-traffic, access in the first cycle
-                  after the reset, and (``cut_write``) a table write cut by
-                  the reset while it waits for egress, then a write to another
-                  port
-``log_overflow``  log full with records from four ports, wrap, free and refill
-``drop_reasons``  every reason code and decoded type with OHC, trailers and
-                  prefixes, six failing reads in one qf with every notice
-                  field varied, aliased requesters and tables, completions,
-                  prefix cases, a dense random mix with and without
-                  back-pressure
-``idle``          traffic followed by idle spans around every idle limit from
-                  0 to 6, for idle power and the root gate
-================  ===============================================================
+=================  ===============================================================
+Run                Content
+=================  ===============================================================
+``workload``       sustained mix of Section 12, prints ``FIGURE ingress_gbps``
+``read_burst``     back-to-back 3 and 4 DW reads, prints ``FIGURE read_burst_gbps``
+``backpressure``   random egress stalls, a long stall with the ingress idle, a
+                   crossbar that raises ``egress_ready`` only after
+                   ``egress_valid``, one notice and count per drop
+``small_tlp``      3-DW reads and NOPs, six starts per qf after 0 to 3 carried
+                   headers with every pattern of failing reads, with and
+                   without ingress gaps
+``ingress_gaps``   single-cycle ingress gaps after straddling headers
+``throttle_case``  the stream of ``tests/cases/throttle/wait_term.txt``, which
+                   the throttle search found, with every qf accepted in the
+                   cycle that the throttle rule of Section 3.3 gives
+``table_writes``   writes in mid-traffic, to the entry in use under back-pressure,
+                   to an idle port with its root gate closed, and into sparse
+                   traffic, where every qf must keep the nominal 10 cycles, and
+                   (``window_move``) an entry moved between PASID windows
+                   under traffic
+``core_reset``     ``rst_n`` alone in mid-traffic and inside a TLP, resets one
+                   edge apart across a notice cycle, a reset while every root
+                   gate is closed, access in the first cycle after the reset
+                   and after the clear
+``apb_reset``      ``apb_presetn`` alone in mid-traffic, access in the first cycle
+                   after the reset, and (``cut_write``) a table write cut by
+                   the reset while it waits for egress, then a write to another
+                   port
+``log_overflow``   log full with records from four ports, wrap, free and refill
+``drop_reasons``   every reason code and decoded type with OHC, trailers and
+                   prefixes, six failing reads in one qf with every notice
+                   field varied, aliased requesters and tables, completions,
+                   prefix cases, a dense random mix with and without
+                   back-pressure
+``idle``           traffic followed by idle spans around every idle limit from
+                   0 to 6, for idle power and the root gate
+=================  ===============================================================
 
 13.2 Sign-Off
 -------------

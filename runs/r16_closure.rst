@@ -155,8 +155,8 @@ The following table compares the figures of the station.
 ==============================  ==============  ==============
 Figure                          r14 (337d6c1)   r16 (8d842c5)
 ==============================  ==============  ==============
-Partition setup, hold          +15.4, +4.7 ps  +24.7, +5.6 ps
-Top setup, hold                +36.6, +7.6 ps  +22.2, +2.5 ps
+Partition setup, hold           +15.4, +4.7 ps  +24.7, +5.6 ps
+Top setup, hold                 +36.6, +7.6 ps  +22.2, +2.5 ps
 Flat setup, func, SS            -4.7 ps         +10.2 ps
 Flat hold, FF                   +4.1 ps         +3.7 ps
 Skew across the hierarchy, SS   79.4 ps         67.2 ps

@@ -19,6 +19,27 @@ acs_port,setup_slack_ns,0.024696
 acs_port,synth_cells,50919
 acs_port,timed_endpoints,57864
 acs_port,wire_length_um,561262
+acs_port_b0,bench_cycles,10835
+acs_port_b0,bench_idle_end_ns,6992.9
+acs_port_b0,bench_idle_start_ns,4637.9
+acs_port_b0,bench_ingress_gbps,543.4
+acs_port_b0,bench_read_burst_gbps,474.4
+acs_port_b0,bench_traffic_end_ns,6651.9
+acs_port_b0,bench_traffic_start_ns,3826.4
+acs_port_b0,cell_area_um2,10249
+acs_port_b0,cells_moved_pct,0.0180679
+acs_port_b0,core_area_um2,25388.8
+acs_port_b0,die_area_um2,26154.7
+acs_port_b0,excepted_endpoints,8
+acs_port_b0,exceptions,4
+acs_port_b0,hold_slack_ns,0.005113
+acs_port_b0,max_delays_ns,10.941
+acs_port_b0,period_ns,0.941
+acs_port_b0,power_mw,30.7767
+acs_port_b0,setup_slack_ns,0.009036
+acs_port_b0,synth_cells,50919
+acs_port_b0,timed_endpoints,57864
+acs_port_b0,wire_length_um,562116
 acs_station,bench_cycles,10835
 acs_station,bench_idle_end_ns,6992.9
 acs_station,bench_idle_start_ns,4637.9
@@ -39,3 +60,24 @@ acs_station,setup_slack_ns,0.022171
 acs_station,synth_cells,6467
 acs_station,timed_endpoints,21474
 acs_station,wire_length_um,390757
+acs_station_b0,bench_cycles,10835
+acs_station_b0,bench_idle_end_ns,6992.9
+acs_station_b0,bench_idle_start_ns,4637.9
+acs_station_b0,bench_ingress_gbps,543.4
+acs_station_b0,bench_read_burst_gbps,474.4
+acs_station_b0,bench_traffic_end_ns,6651.9
+acs_station_b0,bench_traffic_start_ns,3826.4
+acs_station_b0,cell_area_um2,2277.41
+acs_station_b0,cells_moved_pct,0.0705563
+acs_station_b0,core_area_um2,155705
+acs_station_b0,die_area_um2,155725
+acs_station_b0,excepted_endpoints,356
+acs_station_b0,exceptions,10
+acs_station_b0,hold_slack_ns,0.001477
+acs_station_b0,max_delays_ns,10.941
+acs_station_b0,period_ns,0.941
+acs_station_b0,power_mw,164.35
+acs_station_b0,setup_slack_ns,0.018222
+acs_station_b0,synth_cells,6467
+acs_station_b0,timed_endpoints,21474
+acs_station_b0,wire_length_um,390792
