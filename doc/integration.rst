@@ -314,11 +314,15 @@ revision of the constraints.
 
 This section lists what is closed and open in each revision.
 
-* A0 is signed off (runs/r16). Both levels give SIGNOFF PASS on the frozen
-  outline (partition die 253.584 x 103.140 um, top die 276.624 x 562.950
-  um), and the project's own checks pass, flat timing included.
-* B0 is described in runs/r17, with what the ECO changed at each level and
-  what is still open.
+* Release 1.0 is commit e825d3a. Both revisions were signed off in one
+  release run from a clean checkout (runs/r18), and the hand-off packages
+  of Section 8 were built from that run.
+* A0 is signed off (runs/r16, repeated in r18). Both levels give SIGNOFF
+  PASS on the frozen outline (partition die 253.584 x 103.140 um, top die
+  276.624 x 562.950 um), and the project's own checks pass, flat timing
+  included.
+* B0 is signed off (runs/r17, repeated in r18). The record gives what the
+  ECO changed at each level and what is still open.
 * ``HEADER_SLOTS`` is 4. Three slots would come nearer the cell estimate but
   cannot hold the latency rule with table writes, so the partition stays at
   about 1.9 times its estimate.

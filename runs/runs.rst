@@ -41,6 +41,10 @@ r16    8d842c5  acs_port     GDS, sign-off    +24.7     0         +5.6  0       
 r16    8d842c5  acs_station  GDS, sign-off    +22.2     0         +2.5  0         0     155,705 core
 r17    102095e  acs_port     B0, sign-off     +9.0      0         +5.1  0         0     25,389 core
 r17    102095e  acs_station  B0, sign-off     +18.2     0         +1.5  0         0     155,705 core
+r18    e825d3a  acs_port     release 1.0, A0  +24.7     0         +5.6  0         0     25,389 core
+r18    e825d3a  acs_station  release 1.0, A0  +22.2     0         +2.5  0         0     155,705 core
+r18    e825d3a  acs_port     release 1.0, B0  +9.0      0         +5.1  0         0     25,389 core
+r18    e825d3a  acs_station  release 1.0, B0  +18.2     0         +1.5  0         0     155,705 core
 =====  =======  ===========  ===============  ========  ========  ====  ========  ====  ===========
 
 The r03 figure is the scan group, which the layout constraints time at the
