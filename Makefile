@@ -12,7 +12,29 @@ SHELL := /bin/bash
 include flow/common/platform.mk
 include tools/tools.mk
 
+# A speed grade (GRADE=g1125) is a layout of its own, built in a folder of
+# its own below the build folder. It takes its design files from designs/,
+# its figures from the constraints at the B0 revision, and its flow settings
+# from flow/GRADE/. Without GRADE every stage builds A0 as released.
+GRADE ?=
+ifneq ($(GRADE),)
+BUILD_ROOT ?= build
+BUILD      ?= $(BUILD_ROOT)/$(GRADE)
+override REVISION := B0
+export GRADE REVISION
+endif
 BUILD ?= build
+
+GRADE_SUFFIX   := $(if $(GRADE),_$(GRADE))
+GRADE_FILES    := $(if $(GRADE),$(sort $(wildcard flow/$(GRADE)/*/*.tcl)))
+GRADE_SETTINGS := $(if $(GRADE),grade=$(GRADE) revision=$(REVISION))
+STATION_DESIGN := $(if $(GRADE),designs/acs_station$(GRADE_SUFFIX).json,design.json)
+# The core clock period of the grade's design file, in ns
+GRADE_PERIOD_NS := $(if $(GRADE),$(shell python3 -c 'import json; print(json.load(open("$(STATION_DESIGN)"))["clocks"][0]["period_ns"])'))
+
+# The layouts that the own checks read: a revision's ECO stage, or the final
+# stage of A0 and of a speed grade.
+CHECK_REVISION = $(if $(GRADE),A0,$(REVISION))
 
 # A stage runs again when the content of its inputs changes, not their
 # dates, because a fresh checkout gets the build folder back from a cache.
@@ -36,16 +58,17 @@ PORT     := acs_port
 PORT_DIR := $(BUILD)/$(PORT)
 # The partition's sources are those that its design description lists.
 ifndef PORT_RTL
-PORT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(PORT).json"))["files"]))')
+PORT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(PORT)$(GRADE_SUFFIX).json"))["files"]))')
 endif
 PORT_SDC ?= constraints/acs_port.sdc
 
 PORT_NETLIST := $(PORT_DIR)/synth/$(PORT).v
 PORT_COMMON  := flow/common/settings.tcl flow/common/reports.tcl flow/common/checks.tcl \
-                flow/common/platform.mk flow/acs_port/setup.tcl tools/tools.mk
-PORT_ENV     := DESIGN=$(PORT) BUILD_DIR=$(PORT_DIR) SDC_FILE=$(PORT_SDC) NETLIST=$(PORT_NETLIST)
-SYNTH_SETTINGS  = $(TOOL_VERSIONS) $(SYNTH_EFFORT) $(DONT_USE) $(SLOW_LIBS)
-LAYOUT_SETTINGS = $(TOOL_VERSIONS) $(THREADS) $(LAYOUT_EFFORT) $(DONT_USE) $(SLOW_LIBS)
+                flow/common/platform.mk flow/acs_port/setup.tcl tools/tools.mk $(GRADE_FILES)
+PORT_ENV     := DESIGN=$(PORT) BUILD_DIR=$(PORT_DIR) SDC_FILE=$(PORT_SDC) NETLIST=$(PORT_NETLIST) \
+                $(if $(GRADE),GRADE=$(GRADE) REVISION=$(REVISION))
+SYNTH_SETTINGS  = $(TOOL_VERSIONS) $(SYNTH_EFFORT) $(DONT_USE) $(SLOW_LIBS)$(if $(GRADE), $(GRADE_SETTINGS))
+LAYOUT_SETTINGS = $(TOOL_VERSIONS) $(THREADS) $(LAYOUT_EFFORT) $(DONT_USE) $(SLOW_LIBS)$(if $(GRADE), $(GRADE_SETTINGS))
 # The top's rules take the layout settings under this name.
 PORT_SETTINGS   = $(LAYOUT_SETTINGS)
 
@@ -54,7 +77,7 @@ PORT_SETTINGS   = $(LAYOUT_SETTINGS)
 # -----------------------------------------------------------------------------
 
 $(PORT_DIR)/synth/inputs.sha: FORCE
-	@test -n "$(strip $(PORT_RTL))" || { echo "no RTL files for $(PORT) in designs/$(PORT).json"; exit 1; }
+	@test -n "$(strip $(PORT_RTL))" || { echo "no RTL files for $(PORT) in designs/$(PORT)$(GRADE_SUFFIX).json"; exit 1; }
 	$(call update_stamp,$@,$(PORT_RTL) $(PORT_SDC) tools/synth.tcl tools/tools.mk flow/common/platform.mk,$(SYNTH_SETTINGS))
 
 # Synthesis reads a copy of the RTL, and the equivalence reference is made
@@ -204,6 +227,7 @@ include flow/checks/idle_power.mk
 include flow/handoff.mk
 include flow/checks/throttle_case.mk
 include flow/b0/b0.mk
+include flow/grade.mk
 
 # =============================================================================
 # Continuous integration

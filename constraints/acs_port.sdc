@@ -54,13 +54,44 @@ switch -- $revision {
 }
 
 # =============================================================================
+# Speed grade
+# =============================================================================
+
+# The speed grade is named like the revision, in GRADE, and is the A0 clock
+# of 1.0625 GHz unless named. The grade g1125 runs the core clock at
+# 1.125 GHz and is signed off at the B0 revision's figures.
+
+if {[info exists ::GRADE]} {
+  set grade $::GRADE
+} elseif {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade $::env(GRADE)
+} else {
+  set grade A0
+}
+
+switch -- $grade {
+  A0 {
+    set core_period 941.0
+  }
+  g1125 {
+    set core_period 888.0
+    set north_input_budget_grade  670
+    set north_output_budget_grade 700
+    set edge_input_hold_grade     -6
+  }
+  default {
+    error "acs_port.sdc: unknown speed grade $grade"
+  }
+}
+
+# =============================================================================
 # Clock
 # =============================================================================
 
 if {$timing_mode eq "shift"} {
   set clock_period 10000.0
 } else {
-  set clock_period 941.0
+  set clock_period $core_period
 }
 
 create_clock -name clk -period $clock_period [get_ports clk]
@@ -111,11 +142,13 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 # =============================================================================
 
 # The table, log, event and idle-cycle wires are registered at both ends.
-# Toward the partition the top's wire and repeaters get 700 ps of the cycle,
-# and the partition keeps 213 ps (941 - 28 - 700) for a port buffer, hold
-# delay and setup. Its input registers sit on the free clock branch, which is
-# later than the mean at FF, so they need hold delay that 163 ps could not
-# give at SS. Toward the top the split stays at 750 ps outside.
+# Toward the partition the top's wire and repeaters get 700 ps of the A0
+# cycle, and the partition keeps 213 ps (941 - 28 - 700) for a port buffer,
+# hold delay and setup. Its input registers sit on the free clock branch,
+# which is later than the mean at FF, so they need hold delay that 163 ps
+# could not give at SS. Toward the top the split stays at 750 ps outside.
+# The grade's split follows from the top's measured wire delays at the
+# grade, as the specification derives it under Port Timing.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -124,8 +157,13 @@ if {$timing_mode eq "func"} {
   set ingress_budget 420
   set egress_budget  510
   set drop_budget    460
-  set north_input_budget  700
-  set north_output_budget 750
+  if {$grade eq "A0"} {
+    set north_input_budget  700
+    set north_output_budget 750
+  } else {
+    set north_input_budget  $north_input_budget_grade
+    set north_output_budget $north_output_budget_grade
+  }
 } else {
   set ingress_budget [expr {0.3 * $clock_period}]
   set egress_budget  [expr {0.3 * $clock_period}]
@@ -135,11 +173,21 @@ if {$timing_mode eq "func"} {
 }
 set test_budget [expr {0.3 * $clock_period}]
 
-# The top's own registers, and with them its mean clock arrival, lie up to
-# 15 ps before the partition's registers at FF. Hold on the west and east
-# inputs therefore allows data 20 ps before the partition's mean, so that
-# their hold delay is added here and not on every input bit at the top.
-set edge_input_hold -20
+# Hold on the west and east inputs allows data before the partition's mean
+# clock arrival. At A0 the margin is 20 ps: the top's registers were clocked
+# 15 ps before the partition's at FF when it was set (r14), and since the
+# clock reference buffer (r16) they lie 7 ps after, while the top's port
+# buffer and wire add their own delay. The margin has stayed at A0 to cover
+# the 4 to 6 ps by which flat timing reads hold inside a partition worse
+# than the partition alone, and the later revision's 5 ps more hold
+# uncertainty, so that their hold delay is added here and not on every input
+# bit at the top. The grade is signed off with the later revision's hold
+# uncertainty already, so only the flat-timing gap is left as its reason.
+if {$grade eq "A0"} {
+  set edge_input_hold -20
+} else {
+  set edge_input_hold $edge_input_hold_grade
+}
 
 # West edge
 set ingress_inputs  [get_ports {ingress_data[*] ingress_valid}]

@@ -54,13 +54,43 @@ switch -- $revision {
 }
 
 # =============================================================================
+# Speed grade
+# =============================================================================
+
+# The speed grade is named like the revision, in GRADE, and is the A0 clock
+# of 1.0625 GHz unless named. The grade g1125 runs the core clock at
+# 1.125 GHz and is signed off at the B0 revision's figures. The port budgets
+# stay in picoseconds at every grade, as the neighbors' delays do not shrink
+# with this block's clock.
+
+if {[info exists ::GRADE]} {
+  set grade $::GRADE
+} elseif {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade $::env(GRADE)
+} else {
+  set grade A0
+}
+
+switch -- $grade {
+  A0 {
+    set grade_period 941.0
+  }
+  g1125 {
+    set grade_period 888.0
+  }
+  default {
+    error "acs_station.sdc: unknown speed grade $grade"
+  }
+}
+
+# =============================================================================
 # Clocks
 # =============================================================================
 
 if {$timing_mode eq "shift"} {
   set core_period 10000.0
 } else {
-  set core_period 941.0
+  set core_period $grade_period
 }
 set apb_period 10000.0
 
@@ -199,8 +229,9 @@ set_false_path -hold -from [get_ports apb_presetn]
 
 # The bridge passes its request and acknowledge through two-flop synchronizers
 # and holds address and data stable until the far side has sampled them, so the
-# crossing paths are bounded to one core cycle and carry no hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+# crossing paths are bounded to one functional core cycle of the grade and
+# carry no hold check.
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]

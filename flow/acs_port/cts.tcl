@@ -35,8 +35,10 @@ set_wire_rc -clock -layer $cts_wire_layer
 # =============================================================================
 
 estimate_parasitics -placement
+grade_step cts_tree
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+grade_step cts_repair
 
 # Legalization
 detailed_placement

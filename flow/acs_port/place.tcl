@@ -47,6 +47,7 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 repair_timing -setup
+grade_step place_repair
 
 # Legalization
 detailed_placement

@@ -93,43 +93,53 @@ foreach iterm $partition_clock_pins {
   }
 }
 
-set delay_master [[ord::get_db] findMaster $own_branch_buffer]
-dict for {trunk_name trunk} $trunk_nets {
-  set branch_loads {}
-  foreach iterm [$trunk getITerms] {
-    if {[$iterm isOutputSignal] || $iterm in $partition_clock_pins} {
+# Puts one buffer between each trunk net and its loads other than the
+# partition clock pins and the next trunk buffer.
+proc insert_reference_buffers {trunk_nets partition_clock_pins} {
+  set delay_master [[ord::get_db] findMaster $::own_branch_buffer]
+  dict for {trunk_name trunk} $trunk_nets {
+    set branch_loads {}
+    foreach iterm [$trunk getITerms] {
+      if {[$iterm isOutputSignal] || $iterm in $partition_clock_pins} {
+        continue
+      }
+      set output [[$iterm getInst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [dict exists $trunk_nets [[$output getNet] getName]]} {
+        continue
+      }
+      lappend branch_loads $iterm
+    }
+    if {![llength $branch_loads]} {
       continue
     }
-    set output [[$iterm getInst] findITerm Y]
-    if {$output ne "NULL" && [$output getNet] ne "NULL" && [dict exists $trunk_nets [[$output getNet] getName]]} {
-      continue
-    }
-    lappend branch_loads $iterm
-  }
-  if {![llength $branch_loads]} {
-    continue
-  }
 
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $branch_loads {
-    lassign [pin_location $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $branch_loads {
+      lassign [pin_location $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name "[string map {. _} $trunk_name]_own"
+    set buffer [odb::dbInst_create [block] $delay_master ${name}_buffer]
+    set net [odb::dbNet_create [block] $name]
+    $net setSigType CLOCK
+    foreach iterm $branch_loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$sum_x / [llength $branch_loads]}] [expr {$sum_y / [llength $branch_loads]}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [llength $branch_loads] loads of $trunk_name moved behind [$buffer getName]"
   }
-  set name "[string map {. _} $trunk_name]_own"
-  set buffer [odb::dbInst_create [block] $delay_master ${name}_buffer]
-  set net [odb::dbNet_create [block] $name]
-  $net setSigType CLOCK
-  foreach iterm $branch_loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$buffer findITerm A] connect $trunk
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {$sum_x / [llength $branch_loads]}] [expr {$sum_y / [llength $branch_loads]}]
-  $buffer setPlacementStatus PLACED
-  puts "cts: [llength $branch_loads] loads of $trunk_name moved behind [$buffer getName]"
+}
+
+# A0 inserts the buffers as the tree is built. A speed grade may put its own
+# rule in their place.
+if {![grade_step cts_reference]} {
+  insert_reference_buffers $trunk_nets $partition_clock_pins
 }
 
 # Each SRAM gets a clock buffer of its own beside its clock pin, driven from
@@ -191,8 +201,10 @@ close $report
 # =============================================================================
 
 estimate_parasitics -placement
+grade_step cts_tree
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+grade_step cts_repair
 detailed_placement
 check_placement
 

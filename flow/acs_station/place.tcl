@@ -92,6 +92,7 @@ repair_timing -setup
 
 # Timing repair can leave a slew or two just over the limit.
 repair_design
+grade_step place_repair
 
 detailed_placement
 optimize_mirroring

@@ -13,10 +13,10 @@ STATION_PORT_GDS ?= $(PORT_DIR)/views/$(PORT).gds
 STATION_PORT_LATENCY := $(PORT_DIR)/views/$(PORT)_slow.latency $(PORT_DIR)/views/$(PORT)_fast.latency
 
 STATION_COMMON := flow/common/settings.tcl flow/common/reports.tcl flow/common/platform.mk \
-                  flow/acs_station/setup.tcl flow/acs_port/scan.tcl
+                  flow/acs_station/setup.tcl flow/acs_port/scan.tcl $(GRADE_FILES)
 STATION_VIEWS  := $(STATION_PORT_LEF) $(STATION_PORT_LIB)
 STATION_ENV    := DESIGN=$(STATION) BUILD_DIR=$(STATION_DIR) SDC_FILE=$(STATION_SDC) \
-                  NETLIST=$(STATION_NETLIST) \
+                  NETLIST=$(STATION_NETLIST) $(if $(GRADE),GRADE=$(GRADE) REVISION=$(REVISION)) \
                   MACRO_LEFS="$(MACRO_LEFS) $(STATION_PORT_LEF)" \
                   SLOW_LIBS="$(SLOW_LIBS) $(STATION_PORT_LIB)" \
                   FAST_LIBS="$(FAST_LIBS) $(STATION_PORT_FAST_LIB)" \

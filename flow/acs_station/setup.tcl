@@ -91,3 +91,10 @@ foreach filler_vt {L SL R} {
     lappend filler_cells ${filler_master}_ASAP7_75t_$filler_vt
   }
 }
+
+# -----------------------------------------------------------------------------
+# Speed grade
+# -----------------------------------------------------------------------------
+
+# A grade's own settings replace those above.
+grade_step setup

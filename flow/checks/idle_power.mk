@@ -6,17 +6,21 @@
 include tools/idlepower.mk
 
 # A0 is checked on its final stage, a later revision (REVISION=B0) on the
-# outputs of its ECO stage, with reports in folders of its own. The
-# constraints read the revision from the environment of every session.
+# outputs of its ECO stage, with reports in folders of its own. A speed
+# grade is checked on its own final stage, with the bench at its period.
+# The constraints read the revision and the grade from the environment of
+# every session.
 REVISION ?= A0
 ifndef REVISION_NAME
 REVISION_NAME := $(shell echo '$(REVISION)' | tr A-Z a-z)
 endif
-REVISION_SUFFIX ?= $(if $(filter A0,$(REVISION)),,_$(REVISION_NAME))
+REVISION_SUFFIX ?= $(if $(filter A0,$(CHECK_REVISION)),,_$(REVISION_NAME))
 
 IDLE_POWER_DIR   ?= $(BUILD)/checks/idle_power$(REVISION_SUFFIX)
 IDLE_POWER_LIMIT ?= 15
 IDLE_POWER_SEED  ?= 1
+# The bench runs at A0's period unless a grade names its own.
+IDLE_POWER_PERIOD := $(if $(GRADE_PERIOD_NS),+period_ns=$(GRADE_PERIOD_NS))
 
 IDLE_POWER_FLOW   := flow/checks/idle_power
 IDLE_POWER_SCRIPT := python3 $(IDLE_POWER_FLOW)/idle_power.py
@@ -38,7 +42,7 @@ idle_power_step = ( $(2) ) || { echo "FAIL idle-power $(1): $(3)"; exit 1; }
 # routed databases of its ECO stage and the partition views of that stage.
 idle_power_stage = $(firstword $(foreach stage,final route,$(if $(wildcard $(1)/$(stage)/$(2).odb),$(stage))) $(3))
 
-ifeq ($(REVISION),A0)
+ifeq ($(CHECK_REVISION),A0)
 IDLE_POWER_STAGE         ?= $(call idle_power_stage,$(PORT_DIR),$(PORT),route)
 IDLE_POWER_STATION_STAGE ?= $(call idle_power_stage,$(STATION_DIR),$(STATION),cts)
 IDLE_POWER_PORT_VIEWS    ?= $(PORT_DIR)/views
@@ -78,9 +82,9 @@ idle_power_note = Database $(IDLE_POWER_DB_$(1)) with \
 # Sources
 # =============================================================================
 
-IDLE_POWER_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-IDLE_POWER_PORT_RTL  := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(PORT).json"))["files"]))')
-IDLE_POWER_BENCH     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+IDLE_POWER_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(STATION_DESIGN)"))["files"]))')
+IDLE_POWER_PORT_RTL  := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(PORT)$(GRADE_SUFFIX).json"))["files"]))')
+IDLE_POWER_BENCH     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(STATION_DESIGN)"))["bench"]["files"]))')
 IDLE_POWER_SRAMS     := model/fakeram7_128x64.sv model/fakeram_256x128.sv
 IDLE_POWER_KIT       := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
 IDLE_POWER_CELLS     := $(IDLE_POWER_DIR)/cells/asap7_cells.v
@@ -97,13 +101,13 @@ $(IDLE_POWER_CELLS): $(IDLE_POWER_FLOW)/cell_models.py $(IDLE_POWER_KIT)
 # netlist runs must report the same window.
 IDLE_POWER_RTL_DIR := $(IDLE_POWER_DIR)/rtl
 
-$(IDLE_POWER_RTL_DIR)/files.f: design.json
+$(IDLE_POWER_RTL_DIR)/files.f: $(STATION_DESIGN)
 	@mkdir -p $(dir $@)
 	@printf '%s\n' model/icg_cell.sv $(IDLE_POWER_ALL_FILES) > $@
 
 $(IDLE_POWER_RTL_DIR)/%.log: $(IDLE_POWER_RTL_DIR)/files.f model/icg_cell.sv $(IDLE_POWER_ALL_FILES)
 	@echo "idle power: RTL run $*"
-	@$(call idle_power_step,RTL,$(call idle_power_rtl,$<,acs_station_tb,$@.run,+test=$* +seed=$(IDLE_POWER_SEED)) && \
+	@$(call idle_power_step,RTL,$(call idle_power_rtl,$<,acs_station_tb,$@.run,+test=$* +seed=$(IDLE_POWER_SEED) $(IDLE_POWER_PERIOD)) && \
 	  $(IDLE_POWER_SCRIPT) window --run $* --log $@.run > $@.window,the RTL run $* failed$(comma) see $@.run)
 	@mv $@.run $@
 
@@ -135,7 +139,7 @@ $(IDLE_POWER_DIR)/$(1)/parasitics/$(1).spef: $(IDLE_POWER_DB_$(1)) $(IDLE_POWER_
 	@$$(call idle_power_step,$(1),$$(call layout,$(IDLE_POWER_FLOW)/parasitics.tcl,$$(dir $$@)parasitics.log,$$(IDLE_POWER_ENV_$(1)) \
 	  POWER_DB=$(IDLE_POWER_DB_$(1)) POWER_SPEF=$$@),no parasitics from $(IDLE_POWER_DB_$(1)))
 
-$(IDLE_POWER_DIR)/$(1)/sim/files.f: $(IDLE_POWER_DIR)/$(1)/netlist/$(1).v $(IDLE_POWER_FLOW)/idle_power.py design.json rtl/$(STATION).sv
+$(IDLE_POWER_DIR)/$(1)/sim/files.f: $(IDLE_POWER_DIR)/$(1)/netlist/$(1).v $(IDLE_POWER_FLOW)/idle_power.py $(STATION_DESIGN) rtl/$(STATION).sv
 	@mkdir -p $$(dir $$@)
 	@$$(call idle_power_step,$(1),$$(call idle_power_sources_$(1),$(IDLE_POWER_DIR)/$(1)),the netlist cannot be bound into the bench)
 
@@ -165,7 +169,7 @@ $(IDLE_POWER_DIR)/$(1)/$(2)/net.vcd: $(IDLE_POWER_DIR)/$(1)/sim/files.f $(IDLE_P
 	  cat $(IDLE_POWER_DIR)/$(1)/sim/files.f - > $$(dir $$@)files.f
 	@read from to < $(IDLE_POWER_RTL_DIR)/$(IDLE_POWER_RUN_$(2)).log.window && start=$$$$(date +%s) && \
 	  $$(call idle_power_step,$(1),$$(call idle_power_gates,$$(dir $$@)files.f,acs_station_tb idle_power_dump \
-	    $(IDLE_POWER_TOPS_$(2)),$$(dir $$@)simulation.log,+test=$(IDLE_POWER_RUN_$(2)) +seed=$(IDLE_POWER_SEED) \
+	    $(IDLE_POWER_TOPS_$(2)),$$(dir $$@)simulation.log,+test=$(IDLE_POWER_RUN_$(2)) +seed=$(IDLE_POWER_SEED) $(IDLE_POWER_PERIOD) \
 	    +dump_from_ns=$$$$from +dump_to_ns=$$$$to +dump_file=$$@,$(IDLE_POWER_DEFINES_$(1))),the netlist run $(2) failed$$(comma) see $$(dir $$@)simulation.log) && \
 	  echo "$$$$(( $$$$(date +%s) - start )) s" > $$(dir $$@)simulation_time.txt
 	@$$(call idle_power_step,$(1),$(IDLE_POWER_SCRIPT) check-dump --run $(IDLE_POWER_RUN_$(2)) \

@@ -8,13 +8,15 @@
 # -----------------------------------------------------------------------------
 
 # A0 is checked on its final stage, a later revision (REVISION=B0) on the
-# outputs of its ECO stage, with reports in folders of its own. The
-# constraints read the revision from the environment of every session.
+# outputs of its ECO stage, with reports in folders of its own. A speed
+# grade is checked on its own final stage at the revision of its figures.
+# The constraints read the revision and the grade from the environment of
+# every session.
 REVISION ?= A0
 ifndef REVISION_NAME
 REVISION_NAME := $(shell echo '$(REVISION)' | tr A-Z a-z)
 endif
-REVISION_SUFFIX ?= $(if $(filter A0,$(REVISION)),,_$(REVISION_NAME))
+REVISION_SUFFIX ?= $(if $(filter A0,$(CHECK_REVISION)),,_$(REVISION_NAME))
 
 METRICS_DIR     ?= $(BUILD)/checks/metrics$(REVISION_SUFFIX)
 METRICS_REJECTS ?= $(METRICS_DIR)/rejects
@@ -24,7 +26,7 @@ METRICS_CORNERS := slow fast
 # Inputs
 # -----------------------------------------------------------------------------
 
-ifeq ($(REVISION),A0)
+ifeq ($(CHECK_REVISION),A0)
 PORT_FINAL_DIR    ?= $(PORT_DIR)/final
 STATION_FINAL_DIR ?= $(STATION_DIR)/final
 METRICS_PORT_LEF  ?= $(STATION_PORT_LEF)

@@ -10,12 +10,13 @@ include tools/simchecks.mk
 # =============================================================================
 
 # A0 is checked on its final stage, a later revision (REVISION=B0) on the
-# outputs of its ECO stage, with reports in folders of its own.
+# outputs of its ECO stage, with reports in folders of its own. A speed
+# grade is checked on its own final stage.
 REVISION ?= A0
 ifndef REVISION_NAME
 REVISION_NAME := $(shell echo '$(REVISION)' | tr A-Z a-z)
 endif
-REVISION_SUFFIX ?= $(if $(filter A0,$(REVISION)),,_$(REVISION_NAME))
+REVISION_SUFFIX ?= $(if $(filter A0,$(CHECK_REVISION)),,_$(REVISION_NAME))
 
 SIM_DIR ?= $(BUILD)/checks/simulation$(REVISION_SUFFIX)
 STATION_PORT_LEF ?= $(PORT_DIR)/views/$(PORT).lef
@@ -27,7 +28,7 @@ STATION_PORT_LEF ?= $(PORT_DIR)/views/$(PORT).lef
 # The final netlists are taken once they exist. Until then each level's
 # netlist is written from its placed database, with the scan outputs that
 # the check stage's copy leaves out. A later revision has only its own.
-ifeq ($(REVISION),A0)
+ifeq ($(CHECK_REVISION),A0)
 SIM_PORT_NETLIST    ?= $(firstword $(wildcard $(PORT_DIR)/final/$(PORT).v) $(SIM_DIR)/netlists/$(PORT).v)
 SIM_STATION_NETLIST ?= $(firstword $(wildcard $(STATION_DIR)/final/$(STATION).v) $(SIM_DIR)/netlists/$(STATION).v)
 else
@@ -137,7 +138,7 @@ RESET_X_DIR    := $(SIM_DIR)/reset_x
 RESET_X_TB     := flow/checks/reset_x/reset_x_tb.sv
 ICG_MODEL      := model/icg_cell.sv
 ifndef STATION_RTL_FILES
-STATION_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+STATION_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(STATION_DESIGN)"))["files"]))')
 endif
 
 # Each reset is held for two cycles of its own clock, the shortest reset that

@@ -31,8 +31,10 @@ set before [placement_snapshot]
 
 remove_fillers
 global_route -start_incremental
+grade_step eco_before_repair
 repair_timing -setup
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+grade_step eco_repair
 detailed_placement
 check_placement
 

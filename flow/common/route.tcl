@@ -19,8 +19,10 @@ read_constraints
 
 global_route -congestion_report_file [stage_report route congestion.rpt]
 estimate_parasitics -global_routing
+grade_step route_before_repair
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+grade_step route_repair
 detailed_placement
 check_placement
 

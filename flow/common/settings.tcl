@@ -31,6 +31,37 @@ set tap_distance    25.0
 set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 
 # -----------------------------------------------------------------------------
+# Speed grade
+# -----------------------------------------------------------------------------
+
+# A speed grade (GRADE, none for A0) keeps its settings and its extra steps
+# in a folder of its own, flow/GRADE/LEVEL/, so that the A0 and B0 layouts
+# never read them. Each stage names the points where a grade may add a
+# step; a missing file adds none.
+proc grade_name {} {
+  if {[info exists ::env(GRADE)]} {
+    return $::env(GRADE)
+  }
+  return ""
+}
+
+# $(grade_step STEP) sources flow/GRADE/LEVEL/STEP.tcl at the top level and
+# returns 1 where the grade has that step.
+proc grade_step {step} {
+  set grade [grade_name]
+  if {$grade eq ""} {
+    return 0
+  }
+  set file flow/$grade/$::env(DESIGN)/$step.tcl
+  if {![file exists $file]} {
+    return 0
+  }
+  puts "grade $grade: $file"
+  uplevel #0 [list source $file]
+  return 1
+}
+
+# -----------------------------------------------------------------------------
 # Stage helpers
 # -----------------------------------------------------------------------------
 
