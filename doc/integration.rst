@@ -206,7 +206,8 @@ the top alone is not judged.
 ================
 
 ``make handoff`` builds one package for each revision in
-``build/handoff/a0`` and ``build/handoff/b0``, with a manifest of every
+``build/handoff/a0`` and ``build/handoff/b0``, and ``make g1125`` builds the
+speed grade's in ``build/g1125/handoff/g1125``, each with a manifest of every
 file's size and SHA-256 (``make handoff-check`` compares a package with it).
 Each package holds the files listed in the following table.
 
@@ -218,14 +219,16 @@ File         Content                                     Corners or modes
 .lef         abstract of the partition                   none
 .lib         timing model of the partition               slow, typical and fast
 .v           netlist of each level after routing         none
-.spef        extracted parasitics of each level          slow, typical and fast
+.spef        extracted parasitics of each level          nominal RC, one file
 .sdc         constraints of each level                   ``func`` and ``shift``
 ===========  ==========================================  ==========================
 
 The slow corner is SS 0.63 V 100 C and the fast corner FF 0.77 V 0 C. Each
 timing model is written in a session of its own corner, from constraints
-without driving cells. The kit has one set of extraction rules, so the three
-SPEF files of a level hold the same wires. The SRAM views are typical only
+without driving cells. The kit has one set of extraction rules, a nominal RC
+corner, so each level has one SPEF (``acs_port_nominal.spef``,
+``acs_station_nominal.spef``), which serves the slow, typical and fast
+timing corners alike; the manifest's header says so. The SRAM views are typical only
 and carry a 10 % derate, so figures that rest on them are estimates, and so
 are the top's figures that rest on the partition's timing model.
 
@@ -330,3 +333,16 @@ This section lists what is closed and open in each revision.
   in ``runs/``, which the README lists.
 * The timing of the ``rst_n`` assertion edge (Section 1) is a chip
   requirement still to be checked in the constraints.
+* Open hazard for the chip's bus and software: a table write (TABLE word 1)
+  to a port whose egress buffer the crossbar holds full waits for that port,
+  as the Cascabel-ACS Station Interface states under Requests That Meet.
+  Condition: ``egress<n>_ready`` low while a commit to port n is in flight.
+  Effect: the APB transfer is stretched (``apb_pready`` stays low) for as
+  long as the crossbar holds port n, and every later core-domain access, to
+  any port's table, the log, the counters or CTRL, waits behind it, since
+  the bridge carries one access at a time. An APB bus with a time-out, or
+  software that polls the log or counters while it reprograms a stalled
+  port, sees the whole station's registers stop. The chip must not put a
+  time-out on this slave's transfers, and software should write the tables
+  of a port only while its egress flows, or accept the stall. The design is
+  not changed for this in release 1.0 or the speed grade.

@@ -8,6 +8,11 @@ HANDOFF_CORNERS  := slow typical fast
 HANDOFF_MODES    := func shift
 HANDOFF_MANIFEST := python3 flow/handoff/manifest.py
 
+# The kit's extraction rules (rcx_patterns.rules) hold a single, nominal RC
+# set, so each level has one SPEF, named for that corner, which serves every
+# timing corner.
+HANDOFF_RC_CORNER := nominal
+
 # =============================================================================
 # Files
 # =============================================================================
@@ -15,17 +20,15 @@ HANDOFF_MANIFEST := python3 flow/handoff/manifest.py
 # Files of each level and the partition's views
 handoff_level_files = $(1).odb $(1).def $(1).gds $(1).v \
   $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef)
+  $(1)_$(HANDOFF_RC_CORNER).spef
 
 HANDOFF_FILES := $(call handoff_level_files,$(PORT)) \
                  $(PORT).lef $(foreach corner,$(HANDOFF_CORNERS),$(PORT)_$(corner).lib) \
                  $(call handoff_level_files,$(STATION))
 
-# The kit's extraction rules (rcx_patterns.rules) hold a single RC set, so
-# the stage's one SPEF is copied under the name of every timing corner.
 # $(call handoff_level,FROM,TO,DESIGN)
 handoff_level = cp $(foreach suffix,.odb .def .gds .v $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc),$(1)/$(3)$(suffix)) $(2)/ && \
-  $(foreach corner,$(HANDOFF_CORNERS),cp $(1)/$(3).spef $(2)/$(3)_$(corner).spef && ) true
+  cp $(1)/$(3).spef $(2)/$(3)_$(HANDOFF_RC_CORNER).spef
 
 # The package is put together beside its folder and replaces it only once
 # the manifest is written, so a failed copy never leaves a partial hand-off.
@@ -34,7 +37,7 @@ handoff = rm -rf $(2).new && mkdir -p $(2).new && start=$$(date +%s) && \
   $(call handoff_level,$(3),$(2).new,$(PORT)) && \
   cp $(4)/$(PORT).lef $(foreach corner,$(HANDOFF_CORNERS),$(4)/$(PORT)_$(corner).lib) $(2).new/ && \
   $(call handoff_level,$(5),$(2).new,$(STATION)) && \
-  $(HANDOFF_MANIFEST) write --revision $(1) --dir $(2).new $(HANDOFF_FILES) && \
+  $(HANDOFF_MANIFEST) write --revision $(1) --rc-corner $(HANDOFF_RC_CORNER) --dir $(2).new $(HANDOFF_FILES) && \
   rm -rf $(2) && mv $(2).new $(2) && \
   echo "hand-off $(1): $(2) in $$(( $$(date +%s) - start )) s"
 

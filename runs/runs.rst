@@ -15,8 +15,8 @@ before routing, which only r09 has reached.
 =====  =======  ===========  ===============  ========  ========  ====  ========  ====  ===========
 Run    Commit   Level        Stage reached    WNS (ps)  TNS (ps)  Hold  Overflow  DRC   Area (um2)
 =====  =======  ===========  ===============  ========  ========  ====  ========  ====  ===========
-r01    bf29fdf  acs_port     synthesis        n/a       n/a       n/a   n/a       n/a   7,809 cells
-r01    bf29fdf  acs_station  synthesis        n/a       n/a       n/a   n/a       n/a   975 cells
+r01    bf29fdf  acs_port     synthesis        n/a       n/a       n/a   n/a       n/a   7,809
+r01    bf29fdf  acs_station  synthesis        n/a       n/a       n/a   n/a       n/a   975
 r02    737458f  acs_port     placement        0.0       0.0       n/a   n/a       n/a   25,210 core
 r03    737458f  acs_station  placement        -295.6    -1,281    n/a   n/a       n/a   154,896 core
 r04    737458f  both         testbench        n/a       n/a       n/a   n/a       n/a   n/a

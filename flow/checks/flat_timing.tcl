@@ -45,6 +45,40 @@ puts "partitions: [join $partitions {, }]"
 
 set ::clock_tree_built 1
 
+# Mean clock arrival, the mean of early and late, at the top's own registers
+# and SRAMs and at each partition's, with the gap that the top's clock
+# reference step aims to close. Reported only; the skew limits judge.
+proc write_reference_report {arrivals partitions file_name} {
+  set sums [dict create own {0.0 0}]
+  foreach partition $partitions {
+    dict set sums $partition {0.0 0}
+  }
+  foreach arrival $arrivals {
+    lassign $arrival pin early late
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6} {
+      continue
+    }
+    set key own
+    foreach partition $partitions {
+      if {[string match $partition/* $pin]} {
+        set key $partition
+      }
+    }
+    lassign [dict get $sums $key] sum count
+    dict set sums $key [list [expr {$sum + ($early + $late) / 2.0}] [incr count]]
+  }
+  set report [open $file_name w]
+  puts $report [format "%-12s %7s %14s %12s" registers pins mean_ps own_minus_ps]
+  lassign [dict get $sums own] own_sum own_count
+  set own [expr {$own_count ? $own_sum / $own_count : 0.0}]
+  dict for {key values} $sums {
+    lassign $values sum count
+    set mean [expr {$count ? $sum / $count : 0.0}]
+    puts $report [format "%-12s %7d %14.1f %12.1f" $key $count $mean [expr {$own - $mean}]]
+  }
+  close $report
+}
+
 # =============================================================================
 # Modes
 # =============================================================================
@@ -90,6 +124,7 @@ foreach mode {func shift} {
       }
     }
     close $report
+    write_reference_report [clock_arrivals clk] $partitions $report_dir/reference.rpt
   }
 }
 close $summary

@@ -44,7 +44,7 @@ METRICS_PORT_NETLIST    ?= $(PORT_FINAL_DIR)/$(PORT).v
 METRICS_STATION_NETLIST ?= $(STATION_FINAL_DIR)/$(STATION).v
 
 # The kit has one set of extraction rules, so one SPEF serves both corners.
-# The hand-off's SPEF of each corner is a copy of it.
+# The hand-off holds that one SPEF per level, named for the nominal RC corner.
 METRICS_PORT_SPEF_slow    ?= $(PORT_FINAL_DIR)/$(PORT).spef
 METRICS_PORT_SPEF_fast    ?= $(PORT_FINAL_DIR)/$(PORT).spef
 METRICS_STATION_SPEF_slow ?= $(STATION_FINAL_DIR)/$(STATION).spef

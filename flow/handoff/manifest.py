@@ -54,6 +54,8 @@ def write(args):
     width = max(len(str(size)) for _, size, _ in rows)
     with (folder / MANIFEST).open("w") as stream:
         stream.write(f"# acs_station hand-off, revision {args.revision}\n")
+        stream.write(f"# One SPEF per level, from the kit's single {args.rc_corner} RC extraction corner,\n")
+        stream.write("# serves every timing corner (slow, typical and fast Liberty).\n")
         stream.write(f"# {'sha256':<62}  {'bytes':>{width}}  file\n")
         for sha, size, name in rows:
             stream.write(f"{sha}  {size:>{width}}  {name}\n")
@@ -107,6 +109,7 @@ def main():
 
     writer = commands.add_parser("write")
     writer.add_argument("--revision", required=True)
+    writer.add_argument("--rc-corner", required=True)
     writer.add_argument("--dir", required=True, type=Path)
     writer.add_argument("files", nargs="+")
 
