@@ -75,8 +75,8 @@ switch -- $grade {
   }
   g1125 {
     set core_period 888.0
-    set north_input_budget_grade  670
-    set north_output_budget_grade 700
+    set north_input_budget_grade  600
+    set north_output_budget_grade 620
     set edge_input_hold_grade     -6
   }
   default {
@@ -147,8 +147,9 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 # hold delay and setup. Its input registers sit on the free clock branch,
 # which is later than the mean at FF, so they need hold delay that 163 ps
 # could not give at SS. Toward the top the split stays at 750 ps outside.
-# The grade's split follows from the top's measured wire delays at the
-# grade, as the specification derives it under Port Timing.
+# The grade's split of 600 and 620 ps follows from the top's wire delays
+# measured at the grade, as the specification derives it under Speed Grade
+# g1125.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -806,3 +806,59 @@ The A0 RTL and scripts stay as they are, so that make rebuilds the A0
 database. The ECO is a script on that database, and any RTL or test change is
 a patch in ``eco/`` that make applies to a copy. B0 has its own sign-off
 configuration with the same limits, a ``[frozen]`` table and its own targets.
+
+
+15 Speed Grade g1125
+====================
+
+The speed grade g1125 runs the core clock at 1.125 GHz (0.888 ns, 53 ps less
+than A0). It is a new layout of the same RTL at ``HEADER_SLOTS`` = 4, with the
+same macros, outlines, pin places and order, power grid and floorplan, signed
+off to the B0 figures of Section 14 (10 ps of hold uncertainty and 110 ps of
+data transition) and to every other target of Section 12. Scan shift and APB
+stay at 100 MHz. The SRAM power counted scales with the clock to 3.18 mW and
+6.36 mW. A0 and B0 stay as released.
+
+The station's port budgets stay in picoseconds, because the link layer's and
+the crossbar's delays do not shrink with this block's clock. The partition's
+inside share of the west and east paths therefore shrinks by the full 53 ps,
+as the following table gives.
+
+===============================================  ==============  ==================  ==============
+Interface                                        Top budget      Partition budget    Inside
+===============================================  ==============  ==================  ==============
+ingress data and valid in, ingress ready out     380 ps          420 ps              440 ps
+egress data and valid out, egress ready in       470 ps          510 ps              350 ps
+drop notices out                                 420 ps          460 ps              400 ps
+APB and ``log_interrupt``                        5 ns            none                none
+table, log, event and idle-time wires            none            600 ps in,          260 ps in,
+                                                                 620 ps out          240 ps out
+===============================================  ==============  ==================  ==============
+
+The split of the north wires is derived again from the top's wire delays
+measured at the grade (r19). On the routed top of the grade's first build,
+with extracted wires at SS and counted from the mean clock arrival at the
+top's registers, the wires into a partition used at most 571.6 ps
+(``idle_cycles`` into ``u_port0``, the partition farthest from the strip;
+``table_data`` 553.8 ps) and the wires out of a partition at most 580.4 ps
+(``event_lost`` from ``u_port0``; ``log_data`` 543.1 ps). Each budget is
+that worst figure plus 28 ps, one setup uncertainty, for a rebuild, rounded
+up to the next 20 ps: 600 ps into the partition and 620 ps out of it. The
+partition keeps 260 ps (888 - 28 - 600) for the port buffer, hold delay and
+setup of its north inputs, more than the 213 ps of A0, and 240 ps for its
+north outputs. A split of 700 ps would have left it 160 ps, below the 163 ps
+that r16 found too little for the hold delay of the free-branch input
+registers.
+
+Hold at the partition's west and east inputs is timed for data 6 ps before
+the partition's mean clock arrival at the grade, against 20 ps in A0. The
+top's registers are clocked within 10 ps after the partitions' mean (r16,
+r19), and the top's port buffer and wire add delay, so the clock offset
+gives no reason for a margin. The grade is signed off with B0's 10 ps of
+hold uncertainty already, so the only reason left is the up to 6 ps by which
+flat timing reads hold inside a partition worse than the partition's own run.
+
+The latency rule is unchanged: the worst case is already 12 cycles, so no
+stage can be added on the ingress-to-egress path. The grade's design files
+(``designs/acs_port_g1125.json``, ``designs/acs_station_g1125.json``) name
+the RTL, and the bench runs at the grade's period from them.

@@ -37,7 +37,7 @@ vars = { REVISION = "B0", GRADE = "g1125" }
 # Derived from the station's budgets, which leave 40 ps for the top's port
 # buffers and wires, and which stay in picoseconds at the grade. The
 # north-edge wires are registered at both ends, and their split follows the
-# top's measured wire delays at the grade (specification, Port Timing).
+# top's measured wire delays at the grade (specification, Speed Grade g1125).
 
 [[timing.port]]
 name      = "ingress*"
@@ -59,8 +59,8 @@ output_ns = [0.0, 0.460]
 [[timing.port]]
 name      = ["table_*", "log_*", "event_*", "idle_cycles*", "port_id*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.670]
-output_ns = [0.0, 0.700]
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.620]
 
 [[timing.port]]
 name       = ["scan_*", "test_*"]
