@@ -78,6 +78,8 @@ switch -- $grade {
     set north_input_budget_grade  600
     set north_output_budget_grade 620
     set edge_input_hold_grade     -6
+    set test_input_budget_grade   640
+    set test_output_budget_grade  660
   }
   default {
     error "acs_port.sdc: unknown speed grade $grade"
@@ -174,6 +176,22 @@ if {$timing_mode eq "func"} {
 }
 set test_budget [expr {0.3 * $clock_period}]
 
+# The scan ports have 30 % of the period outside the station in every mode.
+# Inside it, the chains of u_port0 run 450 um between the partition's north
+# edge and the station's north pins, which took the top 339 ps at SS in the
+# grade's second build (r19). At the grade the partition's functional-mode
+# budgets of the chain ends therefore count that wire outside as well:
+# 640 ps before scan_in and 660 ps after scan_out, which leaves the
+# partition 220 and 200 ps. scan_enable and test_mode keep 30 %, since the
+# flow times scan_enable into every scan flop and clock gate. A0 keeps 30 %
+# inside and out, which its period leaves room for.
+set test_input_budget  $test_budget
+set test_output_budget $test_budget
+if {$timing_mode eq "func" && $grade ne "A0"} {
+  set test_input_budget  $test_input_budget_grade
+  set test_output_budget $test_output_budget_grade
+}
+
 # Hold on the west and east inputs allows data before the partition's mean
 # clock arrival. At A0 the margin is 20 ps: the top's registers were clocked
 # 15 ps before the partition's at FF when it was set (r14), and since the
@@ -218,12 +236,15 @@ set_output_delay {*}$outside -max $north_output_budget $north_outputs
 set_output_delay {*}$outside -min 0                    $north_outputs
 
 # Scan and test
-set test_inputs  [get_ports {scan_enable test_mode scan_in[*]}]
+set test_inputs  [get_ports {scan_enable test_mode}]
+set scan_inputs  [get_ports {scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
-set_input_delay  {*}$outside -max $test_budget $test_inputs
-set_input_delay  {*}$outside -min 0            $test_inputs
-set_output_delay {*}$outside -max $test_budget $test_outputs
-set_output_delay {*}$outside -min 0            $test_outputs
+set_input_delay  {*}$outside -max $test_budget        $test_inputs
+set_input_delay  {*}$outside -min 0                   $test_inputs
+set_input_delay  {*}$outside -max $test_input_budget  $scan_inputs
+set_input_delay  {*}$outside -min 0                   $scan_inputs
+set_output_delay {*}$outside -max $test_output_budget $test_outputs
+set_output_delay {*}$outside -min 0                   $test_outputs
 
 # =============================================================================
 # Asynchronous reset

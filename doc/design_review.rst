@@ -10,9 +10,10 @@ Cascabel-ACS Station Design Review
 The station plan was reviewed before any design work by working concrete
 cases through it: ordinary traffic, limits and mode changes, and the area,
 pin and timing budgets. Findings R1 to R15 come from that review. A second
-review of the refined specification found cases C1 to C6. The plan and the
-specification were corrected for every finding, and each one is covered by a
-bench run, a check or a run record. Bench runs are named as in the
+review of the refined specification found cases C1 to C6, and a review of
+the plan for the speed grade g1125 found G1 to G6 (Section 2). The plan and
+the specification were corrected for every finding, and each one is covered
+by a bench run, a check or a run record. Bench runs are named as in the
 Cascabel-ACS Station Specification, Section 13.1.
 
 
@@ -218,3 +219,76 @@ it is split, the pipeline must still meet the latency rule.
 The C6 test also shows that every access after the APB reset waits for the
 cut write, so a write to the second port is held for as long as the first
 port's egress stays full. The Station Interface, Section 6, states this.
+
+
+2 Speed-Grade Findings
+======================
+
+The plan for the speed grade g1125 (1.125 GHz, Cascabel-ACS Station
+Specification, Section 15) was reviewed against the requirements, the
+grade's limits and the released project. Its findings are listed in the
+following table, each with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - G1
+     - The grade is a new layout that tapes out after A0, but its first
+       limits kept A0's 5 ps of hold uncertainty and 160 ps of data
+       transition, while the A0 layout's worst data transitions are
+       117.4 ps and 118.1 ps.
+     - serious
+     - The grade's limits take 10 ps and 110 ps, and the constraints read
+       them from the revision variable at B0 (``REVISION=B0`` in the grade's
+       make and sign-off modes).
+     - The grade's sign-off runs at both levels and the own checks at the
+       grade (runs/r19, runs/r20)
+   * - G2
+     - The bench takes its period from the design file's first clock
+       (0.941 ns), so the workload activity behind power, IR drop and idle
+       power would stay at 1.0625 GHz, and an RTL change behind a parameter
+       could not be selected for a hardened block.
+     - serious
+     - Design files of the grade with ``clk`` at 0.888 ns, named in the
+       grade's sign-off configurations; the idle-power runs take the same
+       period; an RTL change would be selected there.
+     - The grade's bench run prints ``FIGURE ingress_gbps`` 575.6 at
+       0.888 ns (runs/r19); power and idle power at the grade (runs/r20)
+   * - G3
+     - Vt lists, placement settings, the clock-reference buffer and the log
+       branch's balance live in the A0 flow files, so editing them changes
+       the A0 DEF and B0's frozen start.
+     - serious
+     - Every grade setting is read from ``flow/g1125/`` through named grade
+       steps that do nothing without ``GRADE``, and the grade builds in
+       ``build/g1125``.
+     - ``make g1125`` rebuilds A0 and B0 and compares their four DEF
+       checksums with runs/r18 (``release-1.0-checksums``, and its rejects
+       target with one wrong checksum)
+   * - G4
+     - The requirements count 3 mW and 6 mW of SRAM power at the A0 clock;
+       the first grade limits kept them, and the plan called them measured.
+     - minor
+     - The grade's limits count 3.18 mW and 6.36 mW, scaled with the
+       clock, and the documents call them counted.
+     - The grade's IR-drop and power checks (runs/r20)
+   * - G5
+     - 1/1.125 GHz is 0.8889 ns; a limit of 0.889 ns signs off 1.1249 GHz.
+     - minor
+     - 0.888 ns in the limits, the constraints and the design files.
+     - The sign-off run's clock check at the grade (runs/r20)
+   * - G6
+     - The station's constraints bound the bridge crossings with 941 ps and
+       call it one core cycle; at the grade the bound would exceed the
+       888 ps cycle.
+     - minor
+     - The bound is the grade's core period, read from the same grade
+       variable as the clock.
+     - The grade's crossings and timing checks (runs/r20)
+
