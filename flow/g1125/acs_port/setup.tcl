@@ -1,0 +1,18 @@
+# =============================================================================
+# setup.tcl
+# Partition settings of the speed grade g1125, read after the A0 settings
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# A0 spreads the cells at a target density of 0.62 over a core that they
+# fill to about 46 %, which leaves room near the logic for B0's buffers. At
+# the grade's period that spread costs wire: with 0.62 the repairs added
+# 13,542 setup buffers and 6,286 hold buffers, and the cells filled 48.6 %
+# of the core, over the 48 % that the outline allows (r19). Placed at 0.72
+# the same netlist clusters along its data path and its clock branches
+# shorten: 3,791 hold buffers, 315 um2 less cell area and 47.4 % (r19).
+# The grade is a layout of its own, with no ECO revision after it.
+set place_density 0.72
