@@ -77,7 +77,7 @@ switch -- $grade {
     set core_period 888.0
     set north_input_budget_grade  600
     set north_output_budget_grade 620
-    set edge_input_hold_grade     -6
+    set ingress_input_hold_grade  -6
     set test_input_budget_grade   640
     set test_output_budget_grade  660
   }
@@ -193,26 +193,33 @@ if {$timing_mode eq "func" && $grade ne "A0"} {
 }
 
 # Hold on the west and east inputs allows data before the partition's mean
-# clock arrival. At A0 the margin is 20 ps: the top's registers were clocked
-# 15 ps before the partition's at FF when it was set (r14), and since the
-# clock reference buffer (r16) they lie 7 ps after, while the top's port
-# buffer and wire add their own delay. The margin has stayed at A0 to cover
-# the 4 to 6 ps by which flat timing reads hold inside a partition worse
-# than the partition alone, and the later revision's 5 ps more hold
-# uncertainty, so that their hold delay is added here and not on every input
-# bit at the top. The grade is signed off with the later revision's hold
-# uncertainty already, so only the flat-timing gap is left as its reason.
+# clock arrival: 20 ps at A0, and at the grade 20 ps on egress_ready and
+# 6 ps on the ingress inputs. When the margin was set (r14) the top's
+# registers were clocked 15 ps before the partition's at FF; since the clock
+# reference step (r16) they lie 7 to 8 ps after, and at the grade within
+# 8 ps either way (r19), so the clock offset no longer calls for it. What
+# it does is place hold delay inside the partition, next to the registers
+# that need it, and cover the 4 to 6 ps by which flat timing reads hold
+# inside a partition worse than the partition's own run. egress_ready
+# fans out to the egress buffer's 530 registers with 350 ps inside at the
+# grade: with 6 ps there the top put a 31 ps hold buffer on egress3_ready
+# and flat timing missed egress_ready into egress_data by 8.9 ps (r19). Each
+# ingress bit has a path of its own with 440 ps inside, where the top's
+# hold delay costs no setup, while the 20 ps margin on them cost the
+# partition 157 um2 of hold buffers and left it over 48 % of its core at
+# the grade (r19).
+set egress_input_hold -20
 if {$grade eq "A0"} {
-  set edge_input_hold -20
+  set ingress_input_hold -20
 } else {
-  set edge_input_hold $edge_input_hold_grade
+  set ingress_input_hold $ingress_input_hold_grade
 }
 
 # West edge
 set ingress_inputs  [get_ports {ingress_data[*] ingress_valid}]
 set ingress_outputs [get_ports ingress_ready]
 set_input_delay  {*}$outside -max $ingress_budget  $ingress_inputs
-set_input_delay  {*}$outside -min $edge_input_hold $ingress_inputs
+set_input_delay  {*}$outside -min $ingress_input_hold $ingress_inputs
 set_output_delay {*}$outside -max $ingress_budget $ingress_outputs
 set_output_delay {*}$outside -min 0               $ingress_outputs
 
@@ -221,7 +228,7 @@ set egress_inputs  [get_ports egress_ready]
 set egress_outputs [get_ports {egress_data[*] egress_valid}]
 set drop_outputs   [get_ports {drop_valid[*] drop_notice[*]}]
 set_input_delay  {*}$outside -max $egress_budget   $egress_inputs
-set_input_delay  {*}$outside -min $edge_input_hold $egress_inputs
+set_input_delay  {*}$outside -min $egress_input_hold  $egress_inputs
 set_output_delay {*}$outside -max $egress_budget $egress_outputs
 set_output_delay {*}$outside -min 0              $egress_outputs
 set_output_delay {*}$outside -max $drop_budget   $drop_outputs

@@ -850,13 +850,20 @@ north outputs. A split of 700 ps would have left it 160 ps, below the 163 ps
 that r16 found too little for the hold delay of the free-branch input
 registers.
 
-Hold at the partition's west and east inputs is timed for data 6 ps before
-the partition's mean clock arrival at the grade, against 20 ps in A0. The
-top's registers are clocked within 10 ps after the partitions' mean (r16,
-r19), and the top's port buffer and wire add delay, so the clock offset
-gives no reason for a margin. The grade is signed off with B0's 10 ps of
-hold uncertainty already, so the only reason left is the up to 6 ps by which
-flat timing reads hold inside a partition worse than the partition's own run.
+Hold at the partition's ``egress_ready`` input is timed for data 20 ps
+before the partition's mean clock arrival, as in A0, and at its ingress
+inputs 6 ps before it. The top's registers are clocked within 8 ps of the
+partitions' mean at the grade (r19), so the clock offset that first called
+for the margin is gone. The margin places hold delay inside the partition,
+next to the registers that need it, and covers the up to 6 ps by which flat
+timing reads hold inside a partition worse than the partition's own run.
+``egress_ready`` fans out to the egress buffer's registers with 350 ps
+inside: with 6 ps there the top put a 31 ps hold buffer on
+``egress3_ready`` ahead of the partition, and flat timing missed
+``egress_ready`` into ``egress_data`` by 8.9 ps at SS. Each ingress bit has
+a path of its own with 440 ps inside, where hold delay at the top costs no
+setup, while a 20 ps margin on them cost the partition 157 um2 of hold
+buffers and took it over 48 % of its core (r19).
 
 The latency rule is unchanged: the worst case is already 12 cycles, so no
 stage can be added on the ingress-to-egress path. The grade's design files

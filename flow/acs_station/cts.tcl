@@ -94,8 +94,9 @@ foreach iterm $partition_clock_pins {
 }
 
 # Puts one buffer between each trunk net and its loads other than the
-# partition clock pins and the next trunk buffer.
-proc insert_reference_buffers {trunk_nets partition_clock_pins} {
+# partition clock pins and the next trunk buffer. A later call with another
+# suffix puts one more ahead of it.
+proc insert_reference_buffers {trunk_nets partition_clock_pins {suffix _own}} {
   set delay_master [[ord::get_db] findMaster $::own_branch_buffer]
   dict for {trunk_name trunk} $trunk_nets {
     set branch_loads {}
@@ -120,7 +121,7 @@ proc insert_reference_buffers {trunk_nets partition_clock_pins} {
       incr sum_x $x
       incr sum_y $y
     }
-    set name "[string map {. _} $trunk_name]_own"
+    set name "[string map {. _} $trunk_name]$suffix"
     set buffer [odb::dbInst_create [block] $delay_master ${name}_buffer]
     set net [odb::dbNet_create [block] $name]
     $net setSigType CLOCK

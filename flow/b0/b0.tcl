@@ -354,3 +354,42 @@ proc read_snapshot {file_name} {
 proc is_filler {master} {
   return [expr {[$master getName] in $::filler_cells}]
 }
+
+# Gives the strongest drive to the buffer of each signal net whose wire is at
+# least min_um long and whose worst far-end transition in the flow reaches
+# share times the limit, and returns how many it changed.
+proc strengthen_long_net_drivers {min_um share limit master_name} {
+  set strong [[ord::get_db] findMaster $master_name]
+  set strengthened 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$wire getLength] / 1000.0 < $min_um} {
+      continue
+    }
+    set worst 0.0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set pin [get_pins -quiet [$iterm getName /]]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst < $share * $limit || $driver eq ""} {
+      continue
+    }
+    set master [$driver getMaster]
+    if {![string match BUF* [$master getName]] || [$master getName] eq $master_name} {
+      continue
+    }
+    $driver swapMaster $strong
+    incr strengthened
+  }
+  return $strengthened
+}

@@ -93,40 +93,10 @@ set before [placement_snapshot]
 set strong_net_um     100.0
 set strong_slew_share 0.55
 set slew_limit        110.0
-set strong_buffer     [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
-set strengthened 0
+set strong_buffer     BUFx24_ASAP7_75t_SL
 if {$round == 1 && [string match {*M7*} $signal_layers]} {
-  foreach net [[block] getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$wire getLength] / 1000.0 < $strong_net_um} {
-      continue
-    }
-    set worst 0.0
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        continue
-      }
-      set pin [get_pins -quiet [$iterm getName /]]
-      if {$pin ne ""} {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-      }
-    }
-    if {$worst < $strong_slew_share * $slew_limit || $driver eq ""} {
-      continue
-    }
-    set master [$driver getMaster]
-    if {![string match BUF* [$master getName]] || [$master getName] eq [$strong_buffer getName]} {
-      continue
-    }
-    $driver swapMaster $strong_buffer
-    incr strengthened
-  }
-  puts "b0: $strengthened drivers of long nets take [$strong_buffer getName]"
+  set strengthened [strengthen_long_net_drivers $strong_net_um $strong_slew_share $slew_limit $strong_buffer]
+  puts "b0: $strengthened drivers of long nets take $strong_buffer"
 }
 
 # =============================================================================

@@ -9,14 +9,17 @@
 
 # The tree stage reads the gap between the partitions' mean register clock
 # arrival and the top's own on placement estimates. Flat timing of the
-# routed levels put the top's registers earlier than that estimate by 33 ps
-# (SS) and 20 ps (FF) in A0 (r16), and by 24 ps and 14 ps in the grade's
-# first build (r19). The reference buffer goes in where the estimate,
-# corrected by the mean of the two builds, leaves the top's registers ahead
-# of the partitions' by more than reference_threshold at both corners, which
-# is half the delay that the buffer adds on estimated wires (about 16 ps).
-set reference_offset    {slow 28.5 fast 17.0}
-set reference_threshold 8.0
+# routed levels put the top's registers earlier than that estimate by 33,
+# 24, 16 and 20 ps at SS and by 20, 14, 7 and 12 ps at FF, in A0 (r16) and
+# in the grade's builds 1, 4 and 7 (r19). The gap is corrected by the mean
+# of those four builds, and levels of reference buffers go in while the
+# corrected gap leaves the top's registers more than reference_threshold
+# ahead of the partitions' at every corner. One level adds about 17 ps at
+# SS and 10 ps at FF on estimated wires, so the threshold is about half of
+# it.
+set reference_offset     {slow 23.3 fast 13.3}
+set reference_threshold  8.0
+set reference_max_levels 4
 
 # -----------------------------------------------------------------------------
 # Record-buffer branch
