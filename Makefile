@@ -26,7 +26,8 @@ endif
 BUILD ?= build
 
 GRADE_SUFFIX   := $(if $(GRADE),_$(GRADE))
-GRADE_FILES    := $(if $(GRADE),$(sort $(wildcard flow/$(GRADE)/*/*.tcl)))
+# A level's stages read its own grade folder only.
+grade_files     = $(if $(GRADE),$(sort $(wildcard flow/$(GRADE)/$(1)/*.tcl)))
 GRADE_SETTINGS := $(if $(GRADE),grade=$(GRADE) revision=$(REVISION))
 STATION_DESIGN := $(if $(GRADE),designs/acs_station$(GRADE_SUFFIX).json,design.json)
 # The core clock period of the grade's design file, in ns
@@ -64,7 +65,7 @@ PORT_SDC ?= constraints/acs_port.sdc
 
 PORT_NETLIST := $(PORT_DIR)/synth/$(PORT).v
 PORT_COMMON  := flow/common/settings.tcl flow/common/reports.tcl flow/common/checks.tcl \
-                flow/common/platform.mk flow/acs_port/setup.tcl tools/tools.mk $(GRADE_FILES)
+                flow/common/platform.mk flow/acs_port/setup.tcl tools/tools.mk $(call grade_files,acs_port)
 PORT_ENV     := DESIGN=$(PORT) BUILD_DIR=$(PORT_DIR) SDC_FILE=$(PORT_SDC) NETLIST=$(PORT_NETLIST) \
                 $(if $(GRADE),GRADE=$(GRADE) REVISION=$(REVISION))
 SYNTH_SETTINGS  = $(TOOL_VERSIONS) $(SYNTH_EFFORT) $(DONT_USE) $(SLOW_LIBS)$(if $(GRADE), $(GRADE_SETTINGS))

@@ -13,7 +13,7 @@ STATION_PORT_GDS ?= $(PORT_DIR)/views/$(PORT).gds
 STATION_PORT_LATENCY := $(PORT_DIR)/views/$(PORT)_slow.latency $(PORT_DIR)/views/$(PORT)_fast.latency
 
 STATION_COMMON := flow/common/settings.tcl flow/common/reports.tcl flow/common/platform.mk \
-                  flow/acs_station/setup.tcl flow/acs_port/scan.tcl $(GRADE_FILES)
+                  flow/acs_station/setup.tcl flow/acs_port/scan.tcl $(call grade_files,acs_station)
 STATION_VIEWS  := $(STATION_PORT_LEF) $(STATION_PORT_LIB)
 STATION_ENV    := DESIGN=$(STATION) BUILD_DIR=$(STATION_DIR) SDC_FILE=$(STATION_SDC) \
                   NETLIST=$(STATION_NETLIST) $(if $(GRADE),GRADE=$(GRADE) REVISION=$(REVISION)) \

@@ -10,14 +10,17 @@
 # The tree stage reads the gap between the partitions' mean register clock
 # arrival and the top's own on placement estimates. Flat timing of the
 # routed levels put the top's registers earlier than that estimate by 33,
-# 24, 16 and 20 ps at SS and by 20, 14, 7 and 12 ps at FF, in A0 (r16) and
-# in the grade's builds 1, 4 and 7 (r19). The gap is corrected by the mean
-# of those four builds, and levels of reference buffers go in while the
-# corrected gap leaves the top's registers more than reference_threshold
-# ahead of the partitions' at every corner. One level adds about 17 ps at
-# SS and 10 ps at FF on estimated wires, so the threshold is about half of
-# it.
-set reference_offset     {slow 23.3 fast 13.3}
+# 24, 16, 20 and 15 ps at SS and by 20, 14, 7, 12 and 9 ps at FF, in A0
+# (r16) and in the grade's builds 1, 4, 7 and 9 (r19). The gap is corrected
+# by the mean of those five builds, and levels of reference buffers go in
+# while the corrected gap leaves the top's registers more than
+# reference_threshold ahead of the partitions' at every corner. One level
+# adds about 16 ps at SS and 9 ps at FF on estimated wires. The top's hold
+# buffers were fewest with its registers a few ps ahead of the partitions'
+# at FF (433 in build 4 at 3.5 ps ahead, against 1,915 at 14 ps ahead in
+# build 7 and 2,011 at 5 ps behind in build 9), and the threshold aims
+# there.
+set reference_offset     {slow 21.5 fast 12.4}
 set reference_threshold  8.0
 set reference_max_levels 4
 
