@@ -8,10 +8,10 @@
 # times those of the flow, so the rule of B0's ECO is applied here in the
 # first pass: where the flow reads over 55 % of the limit on a net of
 # 100 um or more, its buffer takes the strongest drive. Hold repair then
-# runs again on what that changed. An electrical repair on the whole top
-# was tried here and at global route in build 8 (r19): at global route it
-# downsized 1,418 cells and the hold repair after it added 1,000 buffers,
-# so the top keeps to this targeted step.
+# runs again on what that changed. An electrical and hold repair of the
+# whole top after the timing repair on global routes was tried in build 8
+# (r19): setup on global routes fell to -175 ps, against +15.7 ps without it
+# in build 9, so the top keeps to this targeted step.
 source flow/b0/b0.tcl
 set strengthened [strengthen_long_net_drivers 100.0 0.55 110.0 BUFx24_ASAP7_75t_SL]
 puts "grade: $strengthened drivers of long nets take BUFx24_ASAP7_75t_SL"
