@@ -312,7 +312,79 @@ resized to ``BUFx24_ASAP7_75t_SL`` for the 110 ps transition limit. The B0
 partition's timing views are written from its B0 database at the B0
 revision of the constraints.
 
-11 Status
+11 Speed Grade g1125
+====================
+
+The speed grade g1125 is a layout of its own of the same RTL, outline, pins
+and floorplan, with ``clk`` at 1.125 GHz (0.888 ns). ``apb_pclk`` and the
+scan shift stay at 100 MHz. It is signed off to B0's 10 ps of hold
+uncertainty and 110 ps of data transition and to every other A0 figure
+(Cascabel-ACS Station Specification, Section 15), and ``make g1125`` builds
+it in ``build/g1125``, with its hand-off package in
+``build/g1125/handoff/g1125``. Sections 1 to 9 hold for the grade with the
+clock and the figures below.
+
+The station's port budgets stay in picoseconds: 380 ps on the ingress
+ports, 470 ps on the egress ports and ``egress_ready``, 420 ps on the drop
+notices and 5 ns on the APB ports, each from the mean clock arrival at the
+station's registers. The link layer and the crossbar must therefore meet
+the same delays at the grade's shorter cycle, and the block's inside share
+is 53 ps shorter than at A0. Inside, the partitions' north wires are split
+600 ps (top, into a partition) and 620 ps (out of it), derived from the
+top's wires measured at the grade; the specification gives the derivation.
+The partition's functional-mode budgets of ``scan_in`` and ``scan_out``
+count the top's 339 ps chain wire from ``u_port0`` as outside.
+
+The clock reaches each partition's clock pin with the latencies in the
+following table, the mean of early and late arrival on the routed top with
+the partitions' timing views at the grade (r19, build 10). The partition's
+mean register latency behind its pin is 284.2 ps at SS and 167.0 ps at FF,
+and the top's own registers are clocked at a mean of 496.7 ps at SS and
+304.9 ps at FF, behind two levels of reference buffers.
+
+==========  ===========  ===========
+Partition   SS (ps)      FF (ps)
+==========  ===========  ===========
+u_port0     216.9        140.8
+u_port1     206.5        131.6
+u_port2     219.2        142.6
+u_port3     218.3        145.1
+==========  ===========  ===========
+
+The static IR drop and the power of each level at the grade are given in
+the following table (r19). The SRAM power is counted at 3.18 mW
+(128 x 64) and 6.36 mW (256 x 128), scaled with the clock, so power and
+the drop that follows from it are estimates. The top's power includes its
+four partitions. Each level stays under its share of 1.5 % per rail.
+
+=====================  ==============  ==============  ==============
+Figure                 Partition       Top             Sum
+=====================  ==============  ==============  ==============
+IR drop, VDD           0.35 %          1.28 %          1.63 %
+IR drop, VSS           0.41 %          1.21 %          1.62 %
+Power, workload        32.2 mW         172.7 mW        172.7 mW
+=====================  ==============  ==============  ==============
+
+Standard-cell power idle is 1.08 % of full load in the partition and
+2.32 % in the station (``make idle-power`` at 0.888 ns, r19).
+
+Open items of the grade:
+
+* The top's flow repairs hold on the egress output ports that the extracted
+  wires show met: ``egress1_data[17]`` keeps two hold buffers and 52.8 ps of
+  hold slack at FF. The top's hold-buffer share is 3.91 %, under the 8 %
+  target (r19).
+* Hold slack at FF is under 1 ps at sign-off at both levels, on the
+  ingress inputs (+0.7 ps in the partition, +0.1 ps at the top), whose hold
+  margin is 6 ps at the grade. The figures repeat from a rebuild, as the
+  flow runs at a fixed thread count, but leave no room for a change.
+* The clock reference step corrects the tree stage's estimate by the mean
+  offset of five builds, which varied from 7 to 20 ps at FF, so a rebuilt
+  tree may land the top's registers up to about 8 ps from the partitions'
+  mean; flat timing and the hold-buffer check show the result.
+* The APB hazard of Section 12 holds at the grade too.
+
+12 Status
 =========
 
 This section lists what is closed and open in each revision.

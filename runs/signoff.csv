@@ -40,6 +40,26 @@ acs_port_b0,setup_slack_ns,0.009036
 acs_port_b0,synth_cells,50919
 acs_port_b0,timed_endpoints,57864
 acs_port_b0,wire_length_um,562116
+acs_port_g1125,bench_cycles,11100
+acs_port_g1125,bench_idle_end_ns,6630.3
+acs_port_g1125,bench_idle_start_ns,4410.3
+acs_port_g1125,bench_ingress_gbps,575.6
+acs_port_g1125,bench_read_burst_gbps,503.3
+acs_port_g1125,bench_traffic_end_ns,6309.7
+acs_port_g1125,bench_traffic_start_ns,3646.4
+acs_port_g1125,cell_area_um2,10567.9
+acs_port_g1125,core_area_um2,25388.8
+acs_port_g1125,die_area_um2,26154.7
+acs_port_g1125,excepted_endpoints,8
+acs_port_g1125,exceptions,4
+acs_port_g1125,hold_slack_ns,0.000708
+acs_port_g1125,max_delays_ns,10.888
+acs_port_g1125,period_ns,0.888
+acs_port_g1125,power_mw,32.2209
+acs_port_g1125,setup_slack_ns,0.019207
+acs_port_g1125,synth_cells,51345
+acs_port_g1125,timed_endpoints,57864
+acs_port_g1125,wire_length_um,541951
 acs_station,bench_cycles,10835
 acs_station,bench_idle_end_ns,6992.9
 acs_station,bench_idle_start_ns,4637.9
@@ -81,3 +101,23 @@ acs_station_b0,setup_slack_ns,0.018222
 acs_station_b0,synth_cells,6467
 acs_station_b0,timed_endpoints,21474
 acs_station_b0,wire_length_um,390792
+acs_station_g1125,bench_cycles,11100
+acs_station_g1125,bench_idle_end_ns,6630.3
+acs_station_g1125,bench_idle_start_ns,4410.3
+acs_station_g1125,bench_ingress_gbps,575.6
+acs_station_g1125,bench_read_burst_gbps,503.3
+acs_station_g1125,bench_traffic_end_ns,6309.7
+acs_station_g1125,bench_traffic_start_ns,3646.4
+acs_station_g1125,cell_area_um2,2594.06
+acs_station_g1125,core_area_um2,155705
+acs_station_g1125,die_area_um2,155725
+acs_station_g1125,excepted_endpoints,356
+acs_station_g1125,exceptions,10
+acs_station_g1125,hold_slack_ns,0.000125
+acs_station_g1125,max_delays_ns,10.888
+acs_station_g1125,period_ns,0.888
+acs_station_g1125,power_mw,172.745
+acs_station_g1125,setup_slack_ns,0.028114
+acs_station_g1125,synth_cells,6493
+acs_station_g1125,timed_endpoints,21474
+acs_station_g1125,wire_length_um,408884
