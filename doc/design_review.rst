@@ -248,7 +248,7 @@ following table, each with the run that covers it.
        them from the revision variable at B0 (``REVISION=B0`` in the grade's
        make and sign-off modes).
      - The grade's sign-off runs at both levels and the own checks at the
-       grade (runs/r19, runs/r20)
+       grade pass (runs/r19, repeated in the release run runs/r20)
    * - G2
      - The bench takes its period from the design file's first clock
        (0.941 ns), so the workload activity behind power, IR drop and idle

@@ -337,7 +337,8 @@ count the top's 339 ps chain wire from ``u_port0`` as outside.
 
 The clock reaches each partition's clock pin with the latencies in the
 following table, the mean of early and late arrival on the routed top with
-the partitions' timing views at the grade (r19, build 10). The partition's
+the partitions' timing views at the grade (r19, build 10, repeated by
+r20). The partition's
 mean register latency behind its pin is 284.2 ps at SS and 167.0 ps at FF,
 and the top's own registers are clocked at a mean of 496.7 ps at SS and
 304.9 ps at FF, behind two levels of reference buffers.
@@ -392,6 +393,10 @@ This section lists what is closed and open in each revision.
 * Release 1.0 is commit e825d3a. Both revisions were signed off in one
   release run from a clean checkout (runs/r18), and the hand-off packages
   of Section 8 were built from that run.
+* Release 1.1 is commit 1bda822. The speed grade g1125 (Section 11) was
+  signed off at both levels in one release run from a clean checkout
+  (runs/r20), which also built its hand-off package and rebuilt the A0 and
+  B0 layouts of release 1.0 with their DEF checksums.
 * A0 is signed off (runs/r16, repeated in r18). Both levels give SIGNOFF
   PASS on the frozen outline (partition die 253.584 x 103.140 um, top die
   276.624 x 562.950 um), and the project's own checks pass, flat timing

@@ -48,6 +48,8 @@ r18    e825d3a  acs_station  release 1.0, B0  +18.2     0         +1.5  0       
 r19    c4b37e1  acs_port     g1125 build 1    -0.6      n/m       +1.2  0         0     25,389 core
 r19    4740d69  acs_port     g1125, sign-off  +19.2     0         +0.7  0         0     25,389 core
 r19    4740d69  acs_station  g1125, sign-off  +28.1     0         +0.1  0         0     155,705 core
+r20    1bda822  acs_port     release 1.1      +19.2     0         +0.7  0         0     25,389 core
+r20    1bda822  acs_station  release 1.1      +28.1     0         +0.1  0         0     155,705 core
 =====  =======  ===========  ===============  ========  ========  ====  ========  ====  ===========
 
 The r03 figure is the scan group, which the layout constraints time at the
