@@ -72,7 +72,8 @@ The following lines come from the sign-off reports.
 
 The flow runs with a fixed thread count, and the rebuilt layouts equal
 those of r16 and r17. The DEF of each level, A0 and B0, has the same
-SHA-256 as in those runs, and every figure that the record check compares
+SHA-256 as in those runs (listed in ``runs/r18_def_checksums.txt``, which
+later rebuilds compare with), and every figure that the record check compares
 equals its recorded value. Only the GDS files differ, in their time stamps.
 The own checks gave the same figures as in r16 and r17.
 
