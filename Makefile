@@ -229,6 +229,7 @@ include flow/handoff.mk
 include flow/checks/throttle_case.mk
 include flow/b0/b0.mk
 include flow/grade.mk
+include flow/c0/c0.mk
 
 # =============================================================================
 # Continuous integration
@@ -241,7 +242,7 @@ include flow/grade.mk
 
 # The mutant draws repeat every testbench run many times, so each level's
 # sign-off run gets six cores and the two run beside the layout flow.
-ci-signoff: ci-signoff-port ci-signoff-station
+ci-signoff: ci-signoff-port ci-signoff-station ci-signoff-c0
 
 ci-signoff-port:
 	signoff run signoff/$(PORT).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci-$(PORT)-bench

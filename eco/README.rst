@@ -13,10 +13,22 @@ folder holds none.
 2. Functional Patches
 =====================
 
-The RTL in ``rtl/`` is frozen and is never edited for a stepping. A later
-functional ECO would add its patch here, one file for each stepping, in the
-format of ``patch -p1``. Make would then copy the RTL into the build folder,
-as synthesis already does for the partition (``$(BUILD)/acs_port/synth/rtl``),
-apply the patch to that copy alone, and synthesize and prove the patched
-copy. The changed registers' fan-in cones would then be copied into the
-routed database, since no tool computes a functional patch of a layout.
+The RTL in ``rtl/`` is frozen and is never edited for a stepping, and so
+are the reference model in ``model/`` and the testbench in ``tb/``, which
+A0, B0 and the speed grade keep using. A functional stepping has one patch
+here, in the format of ``patch -p1``, that changes all three. Make copies
+``rtl/``, ``model/`` and ``tb/`` into the build folder, applies the patch to
+that copy alone, and the stepping's design files name the copy.
+
+================ ============================================================
+Patch            Stepping
+================ ============================================================
+``c0.patch``     C0: table writes made in stalled cycles (Cascabel-ACS
+                 Station Specification, Section 16), with its bench runs
+================ ============================================================
+
+``make c0-sources`` applies ``c0.patch`` to ``build/c0/src``, which
+``designs/acs_port_c0.json`` and ``designs/acs_station_c0.json`` name. The
+C0 stage synthesizes that copy and copies the changed registers' fan-in
+cones into the routed B0 database (``flow/c0/``), since no tool computes a
+functional patch of a layout.

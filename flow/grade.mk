@@ -27,12 +27,12 @@ RELEASE_1_0_CHECKSUMS := runs/r18_def_checksums.txt
 RELEASE_1_0_DEFS      := $(PORT_DIR)/final/$(PORT).def $(STATION_DIR)/final/$(STATION).def \
                          $(PORT_DIR)/b0/$(PORT).def $(STATION_DIR)/b0/$(STATION).def
 
-# $(call compare_checksums,LIST,BUILD_FOLDER,REPORT)
+# $(call compare_checksums,LIST,BUILD_FOLDER,REPORT[,NAME])
 compare_checksums = mkdir -p $(dir $(3)) && \
   { ( cd $(2) && sha256sum --strict -c $(abspath $(1)) ) > $(3) 2>&1 || \
-    { cat $(3); echo "FAIL release 1.0 layouts: a DEF differs from $(1)"; exit 1; }; } && \
+    { cat $(3); echo "FAIL $(or $(4),release 1.0) layouts: a DEF differs from $(1)"; exit 1; }; } && \
   cat $(3) && [ $$(grep -c ': OK$$' $(3)) -eq $$(grep -c . $(1)) ] && \
-  echo "PASS release 1.0 layouts: $$(grep -c . $(1)) DEFs match $(1)"
+  echo "PASS $(or $(4),release 1.0) layouts: $$(grep -c . $(1)) DEFs match $(1)"
 
 .PHONY: release-1.0-layouts release-1.0-checksums release-1.0-checksums-rejects
 

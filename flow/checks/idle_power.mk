@@ -83,7 +83,8 @@ idle_power_note = Database $(IDLE_POWER_DB_$(1)) with \
 # =============================================================================
 
 IDLE_POWER_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(STATION_DESIGN)"))["files"]))')
-IDLE_POWER_PORT_RTL  := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(PORT)$(GRADE_SUFFIX).json"))["files"]))')
+PORT_DESIGN          ?= designs/$(PORT)$(GRADE_SUFFIX).json
+IDLE_POWER_PORT_RTL  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PORT_DESIGN)"))["files"]))')
 IDLE_POWER_BENCH     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(STATION_DESIGN)"))["bench"]["files"]))')
 IDLE_POWER_SRAMS     := model/fakeram7_128x64.sv model/fakeram_256x128.sv
 IDLE_POWER_KIT       := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
@@ -121,7 +122,7 @@ $(IDLE_POWER_RTL_DIR)/%.log: $(IDLE_POWER_RTL_DIR)/files.f model/icg_cell.sv $(I
 idle_power_sources_$(PORT) = $(IDLE_POWER_SCRIPT) prepare --netlist $(1)/netlist/$(PORT).v \
     --station rtl/$(STATION).sv --module $(PORT) --instance u_port0 \
     --out-netlist $(1)/sim/$(PORT)_netlist.v --out-station $(1)/sim/$(STATION).sv && \
-  printf '%s\n' $(IDLE_POWER_SRAMS) $(filter-out rtl/$(STATION).sv,$(IDLE_POWER_RTL)) \
+  printf '%s\n' $(IDLE_POWER_SRAMS) $(filter-out %/$(STATION).sv,$(IDLE_POWER_RTL)) \
     $(1)/sim/$(STATION).sv $(1)/sim/$(PORT)_netlist.v $(IDLE_POWER_BENCH) > $(1)/sim/files.f
 
 idle_power_sources_$(STATION) = printf '%s\n' $(IDLE_POWER_SRAMS) $(IDLE_POWER_PORT_RTL) \

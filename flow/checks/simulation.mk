@@ -180,7 +180,7 @@ reset-x: $(SIM_CELLS) $(RESET_X_MIXED)/acs_port_netlist.v $(RESET_X_MIXED)/$(STA
 	  ( $(call reset_x,rtl,$(RESET_X_DIR)/rtl,$(STATION_RTL_FILES) $(SRAM_MODELS) $(ICG_MODEL),simulate) ) \
 	    || status=1; \
 	  ( $(call reset_x,u_port0_netlist,$(RESET_X_DIR)/u_port0_netlist, \
-	      $(filter-out rtl/$(STATION).sv,$(STATION_RTL_FILES)) $(SRAM_MODELS) $(SIM_CELLS) \
+	      $(filter-out %/$(STATION).sv,$(STATION_RTL_FILES)) $(SRAM_MODELS) $(SIM_CELLS) \
 	      $(RESET_X_MIXED)/acs_port_netlist.v $(RESET_X_MIXED)/$(STATION).sv,simulate_gates) ) || status=1; \
 	  cat $(RESET_X_DIR)/rtl/report.txt $(RESET_X_DIR)/u_port0_netlist/report.txt \
 	    > $(RESET_X_DIR)/report.txt || status=1; \
