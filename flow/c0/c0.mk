@@ -210,3 +210,17 @@ ci-signoff-c0-port: c0-sources
 
 ci-signoff-c0-station: c0-sources
 	signoff run signoff/$(STATION)_c0.toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci-$(STATION)-c0-bench
+
+# =============================================================================
+# Picture
+# =============================================================================
+
+# The partition's placement with the patch's cones and new registers in red
+# and the spares in blue
+C0_PICTURE_PATCH := c0_eco_* *td_index* *side_write* *side_hold* *ta_cancel*
+
+.PHONY: pictures-c0
+pictures-c0: $(PORT_C0_DIR)/$(PORT).gds
+	@mkdir -p $(BUILD)/pictures
+	python3 flow/c0/patch_picture.py --def $(PORT_C0_DIR)/$(PORT).def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --patch $(foreach pattern,$(C0_PICTURE_PATCH),'$(pattern)') --out $(BUILD)/pictures/$(PORT)_c0.png
