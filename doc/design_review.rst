@@ -10,8 +10,9 @@ Cascabel-ACS Station Design Review
 The station plan was reviewed before any design work by working concrete
 cases through it: ordinary traffic, limits and mode changes, and the area,
 pin and timing budgets. Findings R1 to R15 come from that review. A second
-review of the refined specification found cases C1 to C6, and a review of
-the plan for the speed grade g1125 found G1 to G6 (Section 2). The plan and
+review of the refined specification found cases C1 to C6, a review of the
+plan for the speed grade g1125 found G1 to G6 (Section 2), and a review of
+the plan for revision C0 found E1 to E5 (Section 3). The plan and
 the specification were corrected for every finding, and each one is covered
 by a bench run, a check or a run record. Bench runs are named as in the
 Cascabel-ACS Station Specification, Section 13.1.
@@ -291,4 +292,93 @@ following table, each with the run that covers it.
      - The bound is the grade's core period, read from the same grade
        variable as the clock.
      - The grade's crossings and timing checks (runs/r20)
+
+
+3 Revision C0 Findings
+======================
+
+The plan for revision C0, a table write that no longer waits for a held
+egress (Cascabel-ACS Station Specification, Section 16), was reviewed
+against the requirements, the C0 limits and the released project. Its
+findings are listed in the following table, each with the test or run that
+covers it. Bench runs are named as in the specification, Section 13.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - E1
+     - ``stage_advance`` is made from the skid entry, which empties at the
+       first edge with ``egress_ready`` high. A stall write with
+       ``egress_ready`` high in its cycle lets the stages advance at the
+       next edge, so CK takes the written index's old word instead of the
+       entry of the header held in TD. Holding only the stage gates would
+       let HX, the egress push and drop reporting run on without TA.
+     - serious
+     - The side write holds every stage for the write and the re-read at
+       the source of ``stage_advance``: the egress buffer keeps the skid
+       entry full for both cycles, and the re-read of TD's index restores
+       its read data.
+     - ``table_writes``: ``egress_ready`` released at every core-cycle
+       offset of the write's window at every port, with the held headers
+       on other entries than the written one
+   * - E2
+     - If the stall write loads TA's address register, the header held in
+       TA reads another entry at release. If it has a path of its own, a
+       write latched in TA before the stall stays there, and after a
+       second write to the same index TA writes the older data back and
+       pulses ``table_ready`` again.
+     - serious
+     - The side write has its own enable registers and takes its address
+       and data from the table port's input registers through multiplexers
+       at the replica pins. A write latched in TA is carried out in the
+       stall and cancelled in TA (``ta_cancel``), so each request writes
+       once and pulses ``table_ready`` once.
+     - ``table_writes``: back-to-back writes to one index and to two
+       indices with the egress held from the edge after the first write
+       enters TA, checked against the shadow readback and the model
+   * - E3
+     - A new register joined to the nearest ``clk_ta`` leaf is gated off
+       in the cycles that it serves, and a register for TD's index on a
+       free-branch leaf takes TA's index during the stall. Equivalence
+       fails, and registers moved to another branch change the frozen tree.
+     - serious
+     - Each new register joins the nearest leaf, with room, of the gated
+       net that its RTL clock names (``td_index`` on TD's stage gate, the
+       side path's registers on the free branch). No existing register
+       changes branch in the final patch. The new registers are listed
+       under the frozen table's exceptions with their reason.
+     - The C0 sign-off runs' equivalence (against the resynthesized
+       patched RTL and against that RTL) and frozen checks at both levels,
+       with the clock joins in runs/r21
+   * - E4
+     - In advancing cycles the replica still serves TA, so a write waits
+       up to 16 cycles for an empty TA and then forces one. With full slots
+       a write takes about 16 core cycles longer than on an idle port, and
+       a bound taken from an idle port fails.
+     - serious
+     - The specification derives one bound from the worst case, egress
+       high with full slots, the wait and the forced cycle, a stall after
+       TA took the write and both crossings: 8 APB cycles from the setup
+       phase to ``apb_pready``. The testbench asserts it on every table
+       write.
+     - ``table_writes``: writes under full slots and under held egress at
+       every port, the bound asserted on each, and log, counter and CTRL
+       accesses completing while the egress is held
+   * - E5
+     - A revision define in ``rtl/`` edits frozen files, which the
+       synthesis script does not read, and a new directed run would be the
+       thirteenth, over the bench's limit of twelve.
+     - serious
+     - The C0 change to the RTL, the model and the testbench is one patch,
+       ``eco/c0.patch``, that make applies to a copy in the build folder,
+       which C0's design files name. The C0 tests join the run that
+       carries table writes.
+     - The C0 design and bench checks of both levels; the rebuild of A0,
+       B0 and g1125 with their DEF checksums in the release run of C0
 

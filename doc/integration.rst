@@ -383,9 +383,57 @@ Open items of the grade:
   offset of five builds, which varied from 7 to 20 ps at FF, so a rebuilt
   tree may land the top's registers up to about 8 ps from the partitions'
   mean; flat timing and the hold-buffer check show the result.
-* The APB hazard of Section 12 holds at the grade too.
+* The APB hazard of Section 13 holds at the grade too.
 
-12 Status
+12 Revision C0
+==============
+
+Revision C0 makes a table write (TABLE word 1) complete within a fixed
+bound whatever the crossbar does with the port's egress. In A0, B0 and g1125
+the write waits for its port's stages to advance. C0 therefore closes the
+APB hazard that Section 13 lists, for C0 alone. C0 is a functional ECO on the routed B0
+databases of both levels, signed off at the A0 clock with B0's figures
+(Cascabel-ACS Station Specification, Section 16), and ``make revision-c0``
+builds it with its hand-off package in ``build/handoff/c0``. Pins, pin
+order, port budgets, the register map, latency, throughput, macros and
+outlines are those of A0, so Sections 1 to 9 hold for C0.
+
+The chip sees the following changes.
+
+* A TABLE word-1 write completes within 8 ``apb_pclk`` cycles, from the
+  setup phase to the cycle with ``apb_pready`` high, for any
+  ``egress<n>_ready``. Later core-domain accesses are no longer held by a
+  stalled port, so the bus may put a time-out on table writes.
+* A write to a port whose egress is held makes that port hold its stages
+  for two core cycles. If the crossbar takes the qf in the egress port
+  register meanwhile, ``egress<n>_valid`` is low for up to two cycles
+  before the next qf. No qf, notice or event is lost or repeated.
+* An APB reset that cuts a table write no longer waits for the port's
+  egress in the core domain; whether the cut write took effect is still
+  free, so software repeats it (interface, Section 6).
+
+The patch, its registers and its spares are as follows.
+
+* The partition's RTL changes in ``table_port``, ``slot_check``,
+  ``egress_buffer`` and ``acs_port``. The top's RTL is unchanged.
+* Registers added in the partition: ``td_index`` (7 bits in each of the
+  four slots, on TD's stage gate), ``side_write``, ``side_hold`` and
+  ``ta_cancel`` (on the free branch). Each joined the nearest leaf of its
+  RTL clock that had room, and each is stitched into the scan chain of the
+  flop next to it, so chains 2 and 3 of every partition are 17 and 14 flops
+  longer than in B0.
+* Spare cells at about 1 % of each level's logic cells, with inputs and
+  clock pins tied low by a tie cell of their group: NAND2, NOR2, AND2,
+  INV, AO22 (which makes a multiplexer with an inverter) and SDFH scan
+  flops. They are named ``spare_<kind>_<n>``, with their tie cells
+  ``spare_tie_<n>``, and spread over 20 um bins in proportion to the logic
+  cells of each bin. A later metal-only fix finds them by name and place.
+* Scan chains, clock tree buffers, macros, pins and outlines are those of
+  B0, and at most 2 % of B0's cells moved at each level (runs/r21).
+
+Open items of C0 are listed in Section 13.
+
+13 Status
 =========
 
 This section lists what is closed and open in each revision.

@@ -397,7 +397,9 @@ A write to TABLE p,i,0 only loads the low half into the staging register of
 port p. A write to TABLE p,i,1 commits ``{apb_pwdata, staged low half}`` as
 entry i of port p, with bits 63:61 forced to 0, to the shadow and to the
 partition. That transfer completes after the partition's ``table_ready``, so
-it waits out egress back-pressure. The staging register holds data only, keeps
+in A0, B0 and g1125 it waits out egress back-pressure. In revision C0 it
+completes within 8 ``apb_pclk`` cycles whatever ``egress_ready`` does
+(Section 6). The staging register holds data only, keeps
 its value after a commit, and is cleared by ``rst_n``. Reads of TABLE return
 the shadow, never the staging register. The entry layout is given in the
 Station Specification, Section 5.1.
@@ -484,6 +486,49 @@ address or resource, and states where the order is free.
    * - TABLE p,i,0 then TABLE p,j,1 with j not i
      - The staging register has no index, so entry j receives the staged low
        half.
+
+In revision C0 the outcomes of the following table replace those of the
+table above where both name the same requests. Every other row holds for C0
+as stated. Revision C0 is described in the Station Specification, Section 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests (C0)
+     - Outcome
+   * - Table write during egress back-pressure
+     - The write is made in a cycle in which the port's stages are stalled,
+       and the port's stages then hold for two cycles. The APB transfer of
+       TABLE p,i,1 completes within 8 ``apb_pclk`` cycles, counted from the
+       setup phase to the cycle with ``apb_pready`` high, whatever
+       ``egress_ready`` does. The bound holds with the slots full and the
+       egress high too.
+   * - Core-domain accesses after a table write to a port whose egress is
+       held
+     - They complete while the egress is still held, each as it would on an
+       idle port.
+   * - Table write and lookup of the same entry, at the partition
+     - There is one cut point in each replica's header order, as in A0. The
+       header held at TD during the write sees one whole entry: the new one
+       if it has the written index, its own entry otherwise. No header sees
+       a mix of two entries.
+   * - ``egress_ready`` raised in the cycle of a write made in a stall
+     - The stages still hold for the next cycle. No qf, notice or event is
+       lost or repeated, and every header is checked against its own entry.
+   * - A write placed at TA just before the egress is held, then a second
+       write to the same or another index during the hold
+     - The first write is made in the stall and is not made again when the
+       stages advance. Each request writes the replicas once and gives one
+       ``table_ready``. The second write follows the first, so the newest
+       data stays, and the shadow and the replicas agree.
+   * - Core-domain access in flight when ``apb_presetn`` asserts, with a
+       table write cut while its port's egress is held
+     - The cut write completes in the core domain within the bound, whatever
+       the egress does, and its acknowledge is discarded. Whether it took
+       effect is free, and the readback and every later header agree on the
+       entry. The next core-domain access after the APB reset waits at most
+       for that completion.
 
 
 7 Resets

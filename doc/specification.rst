@@ -768,6 +768,16 @@ Run                Content
                    0 to 6, for idle power and the root gate
 =================  ===============================================================
 
+In revision C0 (Section 16) the patched testbench asserts the write bound of
+Section 16.2 on every TABLE word-1 write of every run. ``table_writes`` adds
+writes under read bursts that fill every slot, writes with every egress held
+for over ten times the bound with log, counter, CTRL and table accesses
+completing behind them, a release of ``egress_ready`` at every core-cycle
+offset of a write at every port, and back-to-back writes to one index and
+to two indices with the egress held from a swept cycle of the first.
+``apb_reset`` and ``cut_write`` cut a write while its egress is held and
+check that the next access does not wait for it.
+
 13.2 Sign-Off
 -------------
 
@@ -869,3 +879,160 @@ The latency rule is unchanged: the worst case is already 12 cycles, so no
 stage can be added on the ingress-to-egress path. The grade's design files
 (``designs/acs_port_g1125.json``, ``designs/acs_station_g1125.json``) name
 the RTL, and the bench runs at the grade's period from them.
+
+
+16 Revision C0
+==============
+
+In A0, B0 and g1125 a table write waits for an advancing cycle of its port
+(Section 5.4). While the crossbar holds the port's egress, the write and its
+APB transfer wait with it, and the bridge, which carries one core-domain
+access at a time, holds every later access to any port, the log, the
+counters and CTRL. A held egress has no bound, so the register file can stop
+for as long as the crossbar chooses. Revision C0 writes the replicas in a
+stalled cycle instead, so that a TABLE word-1 write completes within a fixed
+bound whatever ``egress_ready`` does. A0, B0 and g1125 stay as released.
+
+C0 is a functional ECO on the routed B0 databases of both levels, at the A0
+clock with B0's figures (10 ps of hold uncertainty and 110 ps of data
+transition). Pins, pin order, port budgets, the register map, the latency
+rule, the throughput, ``HEADER_SLOTS`` = 4, the macros and the outlines stay.
+The top's RTL is unchanged.
+
+16.1 Side Write
+---------------
+
+A request that is still pending in a stalled cycle is written by a side path
+of its own. The side path has its own enable registers on the free branch
+(``side_write``, ``side_hold``, ``ta_cancel`` in ``table_port``), takes its
+write address and data from the table port's input registers, and reaches
+the replica pins through multiplexers ahead of TA's address and data. It
+holds every stage for two cycles, the write and a re-read, at the source of
+``stage_advance``: the egress buffer keeps its skid entry full for those
+cycles, so HX, the stage gates, the egress push and drop reporting wait
+together. The following table gives the order, counted
+from the edge s at which the side write starts.
+
+=========  =====================  ==============================================  ===========
+Cycle      Side path              Replica pins                                    Stages
+=========  =====================  ==============================================  ===========
+s - 1      request pending        TA's, chip enable low (stalled)                 stalled
+s          ``side_write`` high    write: the request's index and data             held
+s + 1      ``side_hold`` high     read: TD's index (``td_index``)                 held
+s + 2      idle                   TA's                                            advance if
+                                                                                  the skid
+                                                                                  entry is
+                                                                                  empty
+=========  =====================  ==============================================  ===========
+
+``table_ready`` pulses in cycle s + 1, once for the request. The rules are
+as follows.
+
+* The side write starts at an edge after which the request is pending, the
+  table clear is done, ``stage_advance`` was low in the cycle before and no
+  side write is under way. It never starts without back-pressure, so the
+  latency rule of Section 3.3 is untouched.
+* The macro returns the old word of the written address, which replaces the
+  read data that TD holds. The re-read in cycle s + 1 reads TD's index again
+  and restores it, so the header in TD sees one whole entry: the new one if
+  it has the written index, otherwise its own entry as before. Its index is
+  held in ``td_index`` on TD's stage gate.
+* The hold covers cycle s + 1 even when ``egress_ready`` rises in cycle s,
+  which empties the skid entry at edge s + 1. Without it CK would take the
+  written index's old word at edge s + 2 in place of TD's entry.
+* A write that TA latched at the last advancing edge before the stall is
+  carried out by the side path and cancelled in TA by ``ta_cancel``, because
+  TA's registers keep their stage gate and are not clocked in the stall. At
+  the next advancing edge TA neither writes nor pulses ``table_ready``
+  again, so a second request written in the same stall is never overwritten
+  with older data.
+* TA's write data register is not clocked in a stall, so a side write takes
+  its data from the table port's input register, which holds the pending
+  request's data, through a multiplexer at the replicas' data pins.
+* The hold keeps the skid entry full for the write and re-read cycles, which
+  is what ``stage_advance`` is made from, so no stage gate or stage enable
+  changes. If the crossbar takes the egress port register's qf in a held
+  cycle, the port register takes a bubble, and the skid entry's qf follows
+  once the hold ends. A side write can therefore cost the egress two cycles,
+  and only under back-pressure.
+
+The order rules of the interface are those of A0. Headers in CK and beyond
+have read the old entry, TD's header and TA's read the new one, so there is
+one cut point in each replica's header order, and the four replicas of a port
+are written in the same cycle.
+
+Replica read data into the four slot checks is the partition's critical path
+(Section 3). The side path adds nothing after the macro's read data. Every new
+control comes from a register, so the new logic ahead of the macro is one
+multiplexer on the address and on the data and one gate on chip enable and
+write enable, on paths that start at registers. ``stage_advance`` stays an
+inverted register output. The hold enters the next state of the skid entry
+and of the port register's valid bits, in logic that ``egress_ready`` already
+selects.
+
+16.2 Write Bound
+----------------
+
+A TABLE word-1 write completes on APB within 8 APB cycles, counted from the
+setup phase to the cycle with ``apb_pready`` high, for any ``egress_ready``.
+The bound holds for the A0 clock (0.941 ns) and any faster core clock, with
+APB at 100 MHz, after the table clear. It is derived from the worst case, a
+port with every slot full and the egress high, as follows (core cycles of
+0.941 ns, edges counted from c, at which the synchronized request is high).
+
+==================================================  ==============
+Step                                                Core edge
+==================================================  ==============
+bridge start, sequencer ``table_valid``             c + 1, c + 2
+partition input register, request pending           c + 3, c + 4
+wait counter reaches 16, slots held empty           c + 20, c + 21
+write placed in TA                                  c + 22
+replica write, ``table_ready`` register             c + 23
+one cycle more if the port stalls after TA took it  c + 24
+sequencer ready register, done                      c + 25, c + 26
+bridge acknowledge                                  c + 27
+==================================================  ==============
+
+A stall at any other point starts the side write at the next edge, which
+finishes earlier. The request reaches c at most three core edges after the
+APB edge that sets it, the edge at the end of the access phase's first
+cycle, so the acknowledge is set at most 30 core cycles (28.2 ns) after that
+edge. The acknowledge then takes at most three APB
+edges to cross (the first that samples it within 10 ns, and two synchronizer
+stages), and ``apb_pready`` is registered at the next. That gives the setup
+cycle, the first access cycle, three cycles for the core domain and three for
+the crossing and the ready register: 8 cycles.
+
+16.3 ECO and Spares
+-------------------
+
+The RTL, the reference model and the testbench of A0 stay frozen. C0's
+change to all three is ``eco/c0.patch``, which make applies to a copy in the
+build folder, and C0's design files (``designs/acs_port_c0.json``,
+``designs/acs_station_c0.json``) name that copy. The ECO starts from B0's
+routed databases. It synthesizes the patched copy, finds by simulation the
+endpoints whose next state changed, copies their fan-in cones from the new
+netlist into the B0 partition wherever no B0 net already gives the same
+function, removes the gates left without loads, places each new cell at the
+mean of the pins it drives for legalization into free space, with every
+other cell locked, and routes and repairs in two rounds at B0's figures.
+
+Each new register joins the nearest leaf of the gated clock that its RTL
+clock names, among the leaves whose sink count stays within the largest leaf
+of that clock in B0, and is placed next to that leaf's driver. ``td_index``
+joins TD's stage gate, and the side path's registers join the free branch.
+Each new scan flop is stitched into the chain ahead of its nearest stitched
+flop. Clock tree buffers, macros, pins, pin order and outlines stay.
+
+C0 is an all-layer stepping, so it also places spare cells for later
+metal-only fixes at each level, at 1 % of the level's logic cells (every
+cell but fill, decap, taps, macros and partitions). The core is cut into
+bins of 20 um, and the spares are shared out among the bins in proportion
+to the logic cells that each holds, by largest remainder, so that dense
+logic, where fixes are most likely, has most spares. The kinds follow each
+other in the order NAND2, NOR2, INV, AO22 (a multiplexer with an inverter),
+AND2, INV, NAND2 and SDFH scan flop. The spares of a bin share one tie-low
+cell, which ties every input and clock pin. Spares are named
+``spare_<kind>_<n>`` and their tie cells ``spare_tie_<n>``, so that a later
+ECO finds them by name, and they are placed at their bin's centre for
+legalization. The partition has 679 spares and the top 184 (runs/r21).
