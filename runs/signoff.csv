@@ -40,6 +40,27 @@ acs_port_b0,setup_slack_ns,0.009036
 acs_port_b0,synth_cells,50919
 acs_port_b0,timed_endpoints,57864
 acs_port_b0,wire_length_um,562116
+acs_port_c0,bench_cycles,10835
+acs_port_c0,bench_idle_end_ns,6992.9
+acs_port_c0,bench_idle_start_ns,4637.9
+acs_port_c0,bench_ingress_gbps,543.4
+acs_port_c0,bench_read_burst_gbps,474.4
+acs_port_c0,bench_traffic_end_ns,6651.9
+acs_port_c0,bench_traffic_start_ns,3826.4
+acs_port_c0,cell_area_um2,10356.1
+acs_port_c0,cells_moved_pct,0.0132124
+acs_port_c0,core_area_um2,25388.8
+acs_port_c0,die_area_um2,26154.7
+acs_port_c0,excepted_endpoints,8
+acs_port_c0,exceptions,4
+acs_port_c0,hold_slack_ns,0.005154
+acs_port_c0,max_delays_ns,10.941
+acs_port_c0,period_ns,0.941
+acs_port_c0,power_mw,30.8138
+acs_port_c0,setup_slack_ns,0.005495
+acs_port_c0,synth_cells,51454
+acs_port_c0,timed_endpoints,57988
+acs_port_c0,wire_length_um,570854
 acs_port_g1125,bench_cycles,11100
 acs_port_g1125,bench_idle_end_ns,6630.3
 acs_port_g1125,bench_idle_start_ns,4410.3
@@ -101,6 +122,27 @@ acs_station_b0,setup_slack_ns,0.018222
 acs_station_b0,synth_cells,6467
 acs_station_b0,timed_endpoints,21474
 acs_station_b0,wire_length_um,390792
+acs_station_c0,bench_cycles,10835
+acs_station_c0,bench_idle_end_ns,6992.9
+acs_station_c0,bench_idle_start_ns,4637.9
+acs_station_c0,bench_ingress_gbps,543.4
+acs_station_c0,bench_read_burst_gbps,474.4
+acs_station_c0,bench_traffic_end_ns,6651.9
+acs_station_c0,bench_traffic_start_ns,3826.4
+acs_station_c0,cell_area_um2,2300.78
+acs_station_c0,cells_moved_pct,0
+acs_station_c0,core_area_um2,155705
+acs_station_c0,die_area_um2,155725
+acs_station_c0,excepted_endpoints,356
+acs_station_c0,exceptions,10
+acs_station_c0,hold_slack_ns,0.001477
+acs_station_c0,max_delays_ns,10.941
+acs_station_c0,period_ns,0.941
+acs_station_c0,power_mw,164.498
+acs_station_c0,setup_slack_ns,0.018885
+acs_station_c0,synth_cells,6467
+acs_station_c0,timed_endpoints,21474
+acs_station_c0,wire_length_um,390865
 acs_station_g1125,bench_cycles,11100
 acs_station_g1125,bench_idle_end_ns,6630.3
 acs_station_g1125,bench_idle_start_ns,4410.3
