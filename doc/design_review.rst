@@ -326,7 +326,7 @@ covers it. Bench runs are named as in the specification, Section 13.1.
        its read data.
      - ``table_writes``: ``egress_ready`` released at every core-cycle
        offset of the write's window at every port, with the held headers
-       on other entries than the written one
+       on other entries than the written one (runs/r21)
    * - E2
      - If the stall write loads TA's address register, the header held in
        TA reads another entry at release. If it has a path of its own, a
@@ -342,6 +342,7 @@ covers it. Bench runs are named as in the specification, Section 13.1.
      - ``table_writes``: back-to-back writes to one index and to two
        indices with the egress held from the edge after the first write
        enters TA, checked against the shadow readback and the model
+       (runs/r21)
    * - E3
      - A new register joined to the nearest ``clk_ta`` leaf is gated off
        in the cycles that it serves, and a register for TD's index on a
@@ -369,7 +370,8 @@ covers it. Bench runs are named as in the specification, Section 13.1.
        write.
      - ``table_writes``: writes under full slots and under held egress at
        every port, the bound asserted on each, and log, counter and CTRL
-       accesses completing while the egress is held
+       accesses completing while the egress is held; longest write 8 APB
+       cycles (runs/r21)
    * - E5
      - A revision define in ``rtl/`` edits frozen files, which the
        synthesis script does not read, and a new directed run would be the
@@ -381,4 +383,5 @@ covers it. Bench runs are named as in the specification, Section 13.1.
        carries table writes.
      - The C0 design and bench checks of both levels; the rebuild of A0,
        B0 and g1125 with their DEF checksums in the release run of C0
+       (runs/r22)
 

@@ -445,6 +445,10 @@ This section lists what is closed and open in each revision.
   signed off at both levels in one release run from a clean checkout
   (runs/r20), which also built its hand-off package and rebuilt the A0 and
   B0 layouts of release 1.0 with their DEF checksums.
+* Release 1.2 is commit 3633e95. Revision C0 (Section 12) was signed off at
+  both levels in one release run from a clean checkout (runs/r22), which
+  also built its hand-off package and rebuilt the layouts of releases 1.0
+  and 1.1 with their DEF checksums.
 * A0 is signed off (runs/r16, repeated in r18). Both levels give SIGNOFF
   PASS on the frozen outline (partition die 253.584 x 103.140 um, top die
   276.624 x 562.950 um), and the project's own checks pass, flat timing
@@ -458,7 +462,8 @@ This section lists what is closed and open in each revision.
   in ``runs/``, which the README lists.
 * The timing of the ``rst_n`` assertion edge (Section 1) is a chip
   requirement still to be checked in the constraints.
-* Open hazard for the chip's bus and software: a table write (TABLE word 1)
+* Open hazard for the chip's bus and software in A0, B0 and g1125, closed in
+  C0 (Section 12): a table write (TABLE word 1)
   to a port whose egress buffer the crossbar holds full waits for that port,
   as the Cascabel-ACS Station Interface states under Requests That Meet.
   Condition: ``egress<n>_ready`` low while a commit to port n is in flight.
@@ -470,4 +475,16 @@ This section lists what is closed and open in each revision.
   port, sees the whole station's registers stop. The chip must not put a
   time-out on this slave's transfers, and software should write the tables
   of a port only while its egress flows, or accept the stall. The design is
-  not changed for this in release 1.0 or the speed grade.
+  not changed for this in release 1.0 or the speed grade. In C0 the write
+  completes within 8 ``apb_pclk`` cycles whatever the egress does, so the
+  hazard does not arise there.
+* Open items of C0: the longest table write measured by the bench equals
+  the derived bound of 8 APB cycles, so the bench reaches the bound but
+  never shows how close the worst case comes to a ninth cycle (r21). The bench
+  checks one ``table_ready`` per request only through its effects on
+  headers and readback, and a second pulse for a cancelled TA write cannot
+  be seen at the pins (r21). The partition's flow reads -11.5 ps at
+  ``table_ready`` against a stricter budget reference than sign-off, which
+  reads +31.3 ps, as in B0 (-1.8 ps against sign-off's pass). The worst
+  data transition in the partition, 107.8 ps, is on a patch cell, within
+  the 110 ps limit.

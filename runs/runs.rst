@@ -52,6 +52,8 @@ r20    1bda822  acs_port     release 1.1      +19.2     0         +0.7  0       
 r20    1bda822  acs_station  release 1.1      +28.1     0         +0.1  0         0     155,705 core
 r21    d3f72a2  acs_port     C0, sign-off     +5.5      0         +5.2  0         0     25,389 core
 r21    d3f72a2  acs_station  C0, sign-off     +18.9     0         +1.5  0         0     155,705 core
+r22    3633e95  acs_port     release 1.2, C0  +5.5      0         +5.2  0         0     25,389 core
+r22    3633e95  acs_station  release 1.2, C0  +18.9     0         +1.5  0         0     155,705 core
 =====  =======  ===========  ===============  ========  ========  ====  ========  ====  ===========
 
 The r03 figure is the scan group, which the layout constraints time at the
