@@ -230,6 +230,7 @@ include flow/checks/throttle_case.mk
 include flow/b0/b0.mk
 include flow/grade.mk
 include flow/c0/c0.mk
+include flow/c1/c1.mk
 
 # =============================================================================
 # Continuous integration

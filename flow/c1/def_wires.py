@@ -1,0 +1,365 @@
+#!/usr/bin/env python3
+# =============================================================================
+# def_wires.py
+# Net wiring, pins and stubs read from a routed DEF
+# =============================================================================
+
+import gzip
+import re
+from collections import defaultdict
+
+# =============================================================================
+# LEF
+# =============================================================================
+
+def open_text(path):
+    return gzip.open(path, 'rt') if path.endswith('.gz') else open(path)
+
+
+class Technology:
+    def __init__(self):
+        self.widths = {}
+        self.vias = {}
+        self.order = []
+
+
+# Routing layer widths, and the two metal layers of each fixed via
+def read_technology(path):
+    technology = Technology()
+    layer = None
+    via = None
+    via_layers = []
+    for line in open_text(path):
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == 'LAYER' and len(fields) == 2 and via is None:
+            layer = fields[1]
+            technology.order.append(layer)
+        elif fields[0] == 'WIDTH' and layer is not None and layer not in technology.widths:
+            technology.widths[layer] = float(fields[1])
+        elif fields[0] == 'END' and len(fields) == 2 and fields[1] == layer:
+            layer = None
+        elif fields[0] == 'VIA' and len(fields) >= 2:
+            via = fields[1]
+            via_layers = []
+        elif via is not None and fields[0] == 'LAYER':
+            via_layers.append(fields[1])
+        elif via is not None and fields[0] == 'END' and fields[1] == via:
+            metals = [name for name in via_layers if name.startswith('M')]
+            cuts = [name for name in via_layers if not name.startswith('M')]
+            technology.vias[via] = (metals[0], metals[-1], cuts[0] if cuts else None)
+            via = None
+    return technology
+
+
+class Macro:
+    def __init__(self, name):
+        self.name = name
+        self.size = (0.0, 0.0)
+        self.pins = defaultdict(list)
+
+
+# Pin shapes of the named masters, in microns
+def read_macros(paths, wanted):
+    macros = {}
+    for path in paths:
+        macro = None
+        pin = None
+        layer = None
+        for line in open_text(path):
+            fields = line.replace(';', ' ;').split()
+            if not fields:
+                continue
+            if fields[0] == 'MACRO':
+                macro = Macro(fields[1]) if fields[1] in wanted else None
+                if macro:
+                    macros[macro.name] = macro
+            elif macro is None:
+                continue
+            elif fields[0] == 'SIZE':
+                macro.size = (float(fields[1]), float(fields[3]))
+            elif fields[0] == 'PIN':
+                pin = fields[1]
+            elif fields[0] == 'LAYER' and pin:
+                layer = fields[1]
+            elif fields[0] == 'RECT' and pin and layer:
+                macro.pins[pin].append((layer, tuple(float(value) for value in fields[1:5])))
+            elif fields[0] == 'END' and len(fields) > 1 and fields[1] == pin:
+                pin = None
+                layer = None
+            elif fields[0] == 'END' and len(fields) > 1 and fields[1] == macro.name:
+                macro = None
+    return macros
+
+
+# A master's rectangle placed at origin with orientation, in DEF units
+def place_rect(rect, size, origin, orient, scale):
+    x1, y1, x2, y2 = rect
+    width, height = size
+    corners = []
+    for x, y in ((x1, y1), (x2, y2)):
+        if orient == 'N':
+            point = (x, y)
+        elif orient == 'S':
+            point = (width - x, height - y)
+        elif orient == 'FN':
+            point = (width - x, y)
+        elif orient == 'FS':
+            point = (x, height - y)
+        else:
+            raise ValueError('orientation %s is not a row orientation' % orient)
+        corners.append(point)
+    (ax, ay), (bx, by) = corners
+    return (origin[0] + round(min(ax, bx) * scale), origin[1] + round(min(ay, by) * scale),
+            origin[0] + round(max(ax, bx) * scale), origin[1] + round(max(ay, by) * scale))
+
+
+# =============================================================================
+# DEF
+# =============================================================================
+
+class Design:
+    def __init__(self):
+        self.scale = 1000
+        self.components = {}
+        self.nets = {}
+        self.net_lines = {}
+
+
+COMPONENT = re.compile(r'^\s*- (\S+) (\S+)(?: .*)? \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)')
+PIN_PAIR = re.compile(r'\( (\S+) (\S+) \)')
+
+
+def unescape(name):
+    return name.replace('\\', '')
+
+
+# Components, and the text of the nets asked for (None reads every net)
+def read_def(path, nets=None):
+    design = Design()
+    section = None
+    current = None
+    lines = []
+    for line in open_text(path):
+        if line.startswith('UNITS DISTANCE MICRONS'):
+            design.scale = int(line.split()[3])
+        stripped = line.strip()
+        if stripped.startswith(('COMPONENTS ', 'NETS ', 'SPECIALNETS ', 'PINS ')):
+            section = stripped.split()[0]
+            continue
+        if stripped.startswith('END '):
+            section = None
+            continue
+        if section == 'COMPONENTS':
+            match = COMPONENT.match(line)
+            if match:
+                name, master, x, y, orient = match.groups()
+                design.components[unescape(name)] = (master, (int(x), int(y)), orient)
+        elif section == 'NETS':
+            if stripped.startswith('- '):
+                name = unescape(stripped.split()[1])
+                current = name if nets is None or name in nets else None
+                lines = []
+            if current is not None:
+                lines.append(line)
+                if stripped.endswith(';'):
+                    design.net_lines[current] = lines
+                    current = None
+    return design
+
+
+class Net:
+    def __init__(self, name):
+        self.name = name
+        self.head = ''
+        self.pins = []
+        self.statements = []
+        self.texts = []
+
+
+# A wiring statement: index, layer, kind (segment, via, patch) and geometry
+STATEMENT = re.compile(r'^(?:\+ ROUTED|NEW) (\S+)(?: \S+)? \( (-?\d+) (-?\d+)(?: -?\d+)? \)(.*)$')
+
+
+def parse_net(name, lines):
+    net = Net(name)
+    text = ' '.join(line.strip() for line in lines)
+    head = text.split('+ ROUTED')[0] if '+ ROUTED' in text else text
+    net.head = head.strip()
+    net.pins = [(unescape(instance), pin) for instance, pin in PIN_PAIR.findall(head)]
+    body = text[len(head):]
+    parts = re.split(r'(?=\+ ROUTED |NEW )', body)
+    for part in parts:
+        part = part.strip().rstrip(';').strip()
+        if not part.startswith(('+ ROUTED', 'NEW')):
+            continue
+        tail = part
+        for marker in (' + USE', ' + SOURCE', ' + WEIGHT'):
+            tail = tail.split(marker)[0]
+        match = STATEMENT.match(tail)
+        if not match:
+            raise ValueError('net %s: unread wiring "%s"' % (name, part))
+        layer, x, y, rest = match.groups()
+        x, y = int(x), int(y)
+        net.texts.append(tail.split(' ', 2 if tail.startswith('+') else 1)[-1].strip())
+        rest = rest.strip()
+        if rest.startswith('RECT'):
+            numbers = [int(value) for value in re.findall(r'-?\d+', rest)]
+            net.statements.append(('patch', layer, (x, y), tuple(numbers)))
+        elif rest.startswith('('):
+            end = re.match(r'\( (\S+) (\S+)(?: -?\d+)? \)', rest)
+            x2 = x if end.group(1) == '*' else int(end.group(1))
+            y2 = y if end.group(2) == '*' else int(end.group(2))
+            net.statements.append(('segment', layer, (x, y), (x2, y2)))
+        elif rest:
+            net.statements.append(('via', layer, (x, y), rest.split()[0]))
+        else:
+            net.statements.append(('point', layer, (x, y), None))
+    return net
+
+
+# =============================================================================
+# Connectivity
+# =============================================================================
+
+# Nodes are (layer, x, y). Segments split where a node of the same layer
+# lies inside them, vias join their two metal layers, and a patch hangs on
+# the node at its origin. Each edge keeps the index of its statement.
+class Graph:
+    def __init__(self, net, technology):
+        self.net = net
+        self.edges = []
+        self.adjacent = defaultdict(set)
+        points = defaultdict(set)
+        for index, (kind, layer, start, other) in enumerate(net.statements):
+            if kind == 'segment':
+                points[layer].update((start, other))
+            elif kind == 'via':
+                bottom, top, _cut = technology.vias[other]
+                points[bottom].add(start)
+                points[top].add(start)
+            else:
+                points[layer].add(start)
+        for index, (kind, layer, start, other) in enumerate(net.statements):
+            if kind == 'segment':
+                (x1, y1), (x2, y2) = sorted((start, other))
+                inner = sorted(point for point in points[layer]
+                               if x1 <= point[0] <= x2 and y1 <= point[1] <= y2
+                               and (x1 == x2 == point[0] or y1 == y2 == point[1]))
+                for first, second in zip(inner, inner[1:]):
+                    self.add((layer,) + first, (layer,) + second, index)
+            elif kind == 'via':
+                bottom, top, _cut = technology.vias[other]
+                self.add((bottom,) + start, (top,) + start, index)
+            else:
+                self.add((layer,) + start, (layer,) + start, index)
+
+    def add(self, first, second, index):
+        number = len(self.edges)
+        self.edges.append((first, second, index))
+        self.adjacent[first].add(number)
+        self.adjacent[second].add(number)
+
+
+def rect_contains(rect, x, y):
+    return rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3]
+
+
+# Metal pin rectangles of each (instance, pin) of a net, in DEF units. Some
+# flops carry their D pin on M2.
+def pin_rects(design, macros, pins):
+    rects = {}
+    for instance, pin in pins:
+        if instance == 'PIN':
+            continue
+        master, origin, orient = design.components[instance]
+        macro = macros[master]
+        rects[(instance, pin)] = [(layer, place_rect(rect, macro.size, origin, orient, design.scale))
+                                  for layer, rect in macro.pins[pin] if layer.startswith('M')]
+    return rects
+
+
+# Nodes of the graph that lie inside a pin rectangle of their layer
+def pin_nodes(graph, rects):
+    touching = defaultdict(set)
+    for node in graph.adjacent:
+        for key, shapes in rects.items():
+            if any(layer == node[0] and rect_contains(rect, node[1], node[2]) for layer, rect in shapes):
+                touching[key].add(node)
+    return touching
+
+
+def components(graph, removed_edges):
+    parent = {}
+
+    def find(node):
+        while parent.setdefault(node, node) != node:
+            parent[node] = parent[parent[node]]
+            node = parent[node]
+        return node
+
+    for number, (first, second, _index) in enumerate(graph.edges):
+        if number not in removed_edges:
+            parent[find(first)] = find(second)
+    return find
+
+
+# The statements that only serve the lost pins: the wiring that touches a
+# lost pin, and then every edge that ends in a node left with one edge and
+# no remaining pin, walked back from the lost pins. Returns the statement
+# indices, or raises where the remaining pins would lose their connection.
+def stub_statements(graph, rects, lost):
+    touching = pin_nodes(graph, rects)
+    kept_nodes = set()
+    for key, nodes in touching.items():
+        if key not in lost:
+            kept_nodes |= nodes
+    removed = set()
+    frontier = []
+    for key in lost:
+        for node in touching.get(key, ()):
+            if node in kept_nodes:
+                raise ValueError('%s: %s %s shares its wiring node with a kept pin' % (graph.net.name, *key))
+            for number in graph.adjacent[node]:
+                removed.add(number)
+                frontier.extend(graph.edges[number][:2])
+    while frontier:
+        node = frontier.pop()
+        if node in kept_nodes:
+            continue
+        live = [number for number in graph.adjacent[node] if number not in removed]
+        links = [number for number in live if graph.edges[number][0] != graph.edges[number][1]]
+        if len(links) > 1:
+            continue
+        for number in live:
+            removed.add(number)
+            frontier.extend(graph.edges[number][:2])
+
+    # A statement goes only if every piece of it goes.
+    pieces = defaultdict(set)
+    for number, (_first, _second, index) in enumerate(graph.edges):
+        pieces[index].add(number)
+    statements = {index for index, numbers in pieces.items() if numbers <= removed}
+    partial = {index for index, numbers in pieces.items() if numbers & removed and not numbers <= removed}
+    if partial:
+        raise ValueError('%s: the stub ends inside a wire statement (%s)' % (graph.net.name, sorted(partial)))
+
+    find = components(graph, removed)
+    roots = {find(node) for key, nodes in touching.items() if key not in lost for node in nodes}
+    remaining = [key for key in rects if key not in lost]
+    if len(remaining) > 1 and len(roots) > 1:
+        raise ValueError('%s: removing the stub would split the net' % graph.net.name)
+    return statements
+
+
+def statement_layers(net, indices, technology):
+    layers = set()
+    for index in indices:
+        kind, layer, _start, other = net.statements[index]
+        if kind == 'via':
+            bottom, top, cut = technology.vias[other]
+            layers.add(cut)
+        else:
+            layers.add(layer)
+    return layers
