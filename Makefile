@@ -227,6 +227,7 @@ include flow/checks/metrics.mk
 include flow/checks/idle_power.mk
 include flow/handoff.mk
 include flow/checks/throttle_case.mk
+include flow/checks/write_bound/write_bound.mk flow/checks/stepping/stepping.mk
 include flow/b0/b0.mk
 include flow/grade.mk
 include flow/c0/c0.mk
