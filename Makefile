@@ -244,7 +244,7 @@ include flow/c1/c1.mk
 
 # The mutant draws repeat every testbench run many times, so each level's
 # sign-off run gets six cores and the two run beside the layout flow.
-ci-signoff: ci-signoff-port ci-signoff-station ci-signoff-c0
+ci-signoff: ci-signoff-port ci-signoff-station ci-signoff-c0 ci-signoff-c1
 
 ci-signoff-port:
 	signoff run signoff/$(PORT).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci-$(PORT)-bench

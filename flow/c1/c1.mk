@@ -96,6 +96,7 @@ $(C1_MAPPING): $(STATION_C1_MAP_DIR)/inputs.sha
 # every other wire near the change is held. The merged DEF is C0's with the
 # stubs taken out and the new wiring added.
 C1_ROUTE_DIR   := $(STATION_C1_DIR)/routing
+C1_HELD_LAYERS := V3 M4 V4 M5 V5 M6 V6 M7
 C1_LAYOUT_ENV  := MACRO_LEFS="$(MACRO_LEFS) $(PORT_C0_VIEWS_DIR)/$(PORT).lef"
 STATION_C1_ENV := DESIGN=$(STATION) BUILD_DIR=$(STATION_DIR) SDC_FILE=$(STATION_SDC) \
                   NETLIST=$(STATION_NETLIST) REVISION=B0 $(C1_LAYOUT_ENV) \
@@ -116,15 +117,114 @@ $(STATION_C1_DIR)/$(STATION).gds: $(STATION_C1_DIR)/inputs.sha
 	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEFS) --router '$(C1_ROUTER)' --script flow/c1/route.tcl \
 	  --no-access '$(C1_NO_ACCESS)' --out $(C1_ROUTE_DIR)
 	@python3 flow/c1/def_edit.py final --def $(STATION_C0_DIR)/$(STATION).def --mapping $(C1_MAPPING) \
-	  --tech-lef $(TECH_LEF) --routed $(C1_ROUTE_DIR)/routed.def --out $(STATION_C1_DIR)/merged.def \
+	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEFS) --routed $(C1_ROUTE_DIR)/routed.def --joins $(C1_ROUTE_DIR)/joins.json \
+	  --out $(STATION_C1_DIR)/merged.def \
 	  > $(STATION_C1_DIR)/merge.rpt
 	@python3 -c 'import json; print("\n".join(json.load(open("$(C1_MAPPING)"))["routed_nets"]))' \
 	  > $(STATION_C1_DIR)/changed_nets.txt
 	@$(call layout,flow/c1/c1.tcl,$(STATION_C1_DIR)/c1.log,$(STATION_C1_ENV) C1_WINDOW="$$(cat $(C1_ROUTE_DIR)/window.txt)")
 	@cat $(STATION_C1_DIR)/merge.rpt $(STATION_C1_DIR)/reports/setup_modes.rpt $(STATION_C1_DIR)/reports/hold.rpt \
 	  $(STATION_C1_DIR)/reports/changed_paths.rpt
-	@$(call stream_gds,$(STATION),$(STATION_C1_DIR)/$(STATION).def,$@,$(STATION_C0_PORT_VIEWS))
+	@$(call stream_gds,$(STATION),$(STATION_C1_DIR)/$(STATION).def,$@.new,$(STATION_C0_PORT_VIEWS))
+	@$(PYTHON_EXE) flow/c1/gds_layers.py --before $(STATION_C0_DIR)/$(STATION).gds --after $@.new \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --held $(C1_HELD_LAYERS) --out $(STATION_C1_DIR)/reports/gds_layers.rpt
+	@mv $@.new $@
 
 .PHONY: c1-map c1-station
 c1-map:     $(C1_MAPPING)
 c1-station: $(STATION_C1_DIR)/$(STATION).gds
+
+# =============================================================================
+# Sign-off and checks
+# =============================================================================
+
+# The partition is C0's, so its C0 run is the partition's sign-off for C1.
+signoff-c1-station: c1-station
+	signoff run signoff/$(STATION)_c1.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(STATION)_c1
+
+# The own checks read C0's partition and the C1 top.
+C1_CHECK_VARIABLES := REVISION=B0 REVISION_NAME=c1 STATION_DESIGN=$(C1_STATION_DESIGN) PORT_DESIGN=$(C0_PORT_DESIGN) \
+                      SIM_PORT_NETLIST=$(PORT_C0_DIR)/$(PORT).v \
+                      SCAN_PORT_REPORT=$(PORT_C0_DIR)/reports/scan_chains.rpt \
+                      SCAN_PORT_ORDER=$(PORT_C0_DIR)/reports/scan_order.txt \
+                      PORT_FINAL_DIR=$(PORT_C0_DIR) METRICS_PORT_LEF=$(PORT_C0_VIEWS_DIR)/$(PORT).lef \
+                      IDLE_POWER_STAGE=c0 IDLE_POWER_PORT_VIEWS=$(PORT_C0_VIEWS_DIR)
+
+own-checks-c1:
+	@$(MAKE) --no-print-directory c0 c1-station
+	@$(MAKE) --no-print-directory own-checks $(C1_CHECK_VARIABLES)
+
+# The hand-off of C1 holds C0's partition and the C1 top.
+handoff-c1: c0 c1-station
+	@$(call handoff,C1,$(HANDOFF_DIR)/c1,$(PORT_C0_DIR),$(PORT_C0_VIEWS_DIR),$(STATION_C1_DIR))
+
+handoff-check-c1:
+	$(HANDOFF_MANIFEST) check $(HANDOFF_DIR)/c1
+
+.PHONY: signoff-c1-station own-checks-c1 handoff-c1 handoff-check-c1
+
+# =============================================================================
+# Released layouts beside C1
+# =============================================================================
+
+# SHA-256 of the two C0 DEFs of release 1.2, by path inside the build folder
+RELEASE_1_2_CHECKSUMS := runs/r22_def_checksums.txt
+
+.PHONY: release-1.2-checksums
+release-1.2-checksums:
+	@$(call compare_checksums,$(RELEASE_1_2_CHECKSUMS),$(BUILD),$(BUILD)/checks/release_1_2/checksums.rpt,release 1.2)
+
+# =============================================================================
+# Revision C1 from the A0 make
+# =============================================================================
+
+# C1 starts from the C0 top, which starts from B0, so the layouts of
+# releases 1.0 and 1.2 are built and compared first, with those of release
+# 1.1 rebuilt in the background. The partition's C0 sign-off and the top's
+# C1 sign-off then run, with the own checks at C1, the write-bound margin,
+# the stepping read and the hand-off. Every step runs even when one before
+# it fails, and the target fails if any did.
+C1_STEPS := release-1.2-checksums signoff-c0-port signoff-c1-station own-checks-c1 \
+            write-bound-margin stepping-check handoff-c1 handoff-check-c1
+
+.PHONY: revision-c1
+revision-c1:
+	@mkdir -p $(dir $(RELEASE_1_1_LOG)); failed=""; start=$$(date +%s); \
+	  ( $(MAKE) --no-print-directory release-1.1-layouts && \
+	    $(MAKE) --no-print-directory release-1.1-checksums ) > $(RELEASE_1_1_LOG) 2>&1 & grade=$$!; \
+	  $(MAKE) --no-print-directory c1-sources || failed="$$failed c1-sources"; \
+	  $(MAKE) --no-print-directory release-1.0-layouts || failed="$$failed release-1.0-layouts"; \
+	  $(MAKE) --no-print-directory release-1.0-checksums || failed="$$failed release-1.0-checksums"; \
+	  $(MAKE) --no-print-directory c0 c0-station || failed="$$failed c0-layouts"; \
+	  for step in $(C1_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  done; \
+	  wait $$grade || failed="$$failed release-1.1"; \
+	  echo "release 1.1 layouts ($(RELEASE_1_1_LOG)):"; tail -6 $(RELEASE_1_1_LOG); \
+	  echo "revision C1: $$(( ($$(date +%s) - start) / 60 )) min"; \
+	  if [ -n "$$failed" ]; then echo "revision C1 steps failed:$$failed"; exit 1; fi; \
+	  echo "revision C1 steps passed"
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+# C1's bench, mutants, coverage and planted fault run beside the others.
+.PHONY: ci-signoff-c1
+ci-signoff-c1: c1-sources
+	signoff run signoff/$(STATION)_c1.toml --only lock,design,bench,mutants,coverage,faults -j 6 \
+	  --out $(BUILD)/signoff/ci-$(STATION)-c1-bench
+
+# =============================================================================
+# Picture
+# =============================================================================
+
+# The window of the change on the top's north strip: cells grey, spares
+# blue, used spares red, the changed registers orange, new M2 wires green
+# and new M3 wires white
+.PHONY: pictures-c1
+pictures-c1: $(STATION_C1_DIR)/$(STATION).gds
+	@mkdir -p $(BUILD)/pictures
+	$(PYTHON_EXE) flow/c1/metal_picture.py --def $(STATION_C1_DIR)/$(STATION).def --routed $(C1_ROUTE_DIR)/routed.def \
+	  --mapping $(C1_MAPPING) --lef $(CELL_LEFS) --window $$(cat $(C1_ROUTE_DIR)/window.txt) \
+	  --out $(BUILD)/pictures/$(STATION)_c1.png

@@ -219,8 +219,133 @@ def write_scratch(arguments, mapping, technology, macros):
 
 # The C0 DEF with the new pins, the stubs taken out, each changed net's new
 # branch added to its C0 wiring, and the new nets with their wiring
+# Points where a wiring statement ends or has a via, by layer
+def nodes_of(statements, technology):
+    nodes = set()
+    for kind, layer, start, other in statements:
+        if kind == 'segment':
+            nodes.add((layer,) + start)
+            nodes.add((layer,) + other)
+        elif kind == 'via':
+            bottom, top, _cut = technology.vias[other]
+            nodes.add((bottom,) + start)
+            nodes.add((top,) + start)
+    return nodes
+
+
+# Segments cut at the given nodes that fall strictly inside them
+def split_segments(statements, texts, nodes):
+    result = []
+    result_texts = []
+    count = 0
+    for statement, text in zip(statements, texts):
+        kind, layer, start, other = statement
+        if kind != 'segment':
+            result.append(statement)
+            result_texts.append(text)
+            continue
+        (x1, y1), (x2, y2) = sorted((start, other))
+        inner = sorted((x, y) for node_layer, x, y in nodes if node_layer == layer
+                       and ((x1 == x2 == x and y1 < y < y2) or (y1 == y2 == y and x1 < x < x2)))
+        if not inner:
+            result.append(statement)
+            result_texts.append(text)
+            continue
+        if re.search(r'\( -?\d+ -?\d+ -?\d+ \)', text):
+            raise SystemExit('def_edit: a segment with its own extension cannot be cut: %s' % text)
+        count += 1
+        points = [(x1, y1)] + inner + [(x2, y2)]
+        for first, second in zip(points, points[1:]):
+            result.append(('segment', layer, first, second))
+            result_texts.append('%s ( %d %d ) ( %d %d )' % (layer, first[0], first[1], second[0], second[1]))
+    return result, result_texts, count
+
+
+# Where the branch reaches the join pin at another access point than C0's
+# wiring, the extractor sees two wires that meet only inside the cell. An M1
+# strap along the pin, inside its rectangle, joins them.
+def pin_strap(design, macros, technology, kept, routed, join):
+    if not kept.statements:
+        return []
+    merged = wires.Net(kept.name)
+    merged.statements = kept.statements + routed.statements
+    graph = wires.Graph(merged, technology)
+    find = wires.components(graph, set())
+    first = graph.edges[0][0]
+    last = graph.edges[-1][0]
+    if find(first) == find(last) and len({find(node) for node in graph.adjacent}) == 1:
+        return []
+    rects = wires.pin_rects(design, macros, [join])[join]
+    old_nodes = wires.pin_nodes(wires.Graph(kept, technology), {join: [(layer, rect) for layer, rect in rects]})
+    new_nodes = wires.pin_nodes(wires.Graph(routed, technology), {join: [(layer, rect) for layer, rect in rects]})
+    old_nodes = old_nodes.get(join, set())
+    new_nodes = new_nodes.get(join, set())
+    if not old_nodes or not new_nodes:
+        raise SystemExit('def_edit: %s does not reach %s/%s on both sides' % (kept.name, *join))
+    if old_nodes & new_nodes:
+        return []
+    half = round(technology.widths['M1'] * 1000) // 2
+    shapes = [rect for layer, rect in rects if layer == 'M1']
+
+    def inside(start, end):
+        (ax, ay), (bx, by) = sorted((start, end))
+        return any(rect[0] <= ax - half and bx + half <= rect[2] and rect[1] <= ay - half and by + half <= rect[3]
+                   for rect in shapes)
+
+    # The shortest path on the centre lines of the pin's rectangles, each leg
+    # inside one rectangle
+    xs = set()
+    ys = set()
+    for rect in shapes:
+        xs.add((rect[0] + rect[2]) // 2)
+        ys.add((rect[1] + rect[3]) // 2)
+    ends = [node for node in old_nodes | new_nodes if node[0] == 'M1']
+    xs.update(node[1] for node in ends)
+    ys.update(node[2] for node in ends)
+    points = [(x, y) for x in sorted(xs) for y in sorted(ys) if inside((x, y), (x, y))]
+    neighbours = {point: [] for point in points}
+    for point in points:
+        for other in points:
+            if other != point and (other[0] == point[0] or other[1] == point[1]) and inside(point, other):
+                neighbours[point].append(other)
+    best = None
+    for old in old_nodes:
+        for new in new_nodes:
+            if old[0] != 'M1' or new[0] != 'M1':
+                continue
+            start, end = (old[1], old[2]), (new[1], new[2])
+            if start not in neighbours or end not in neighbours:
+                continue
+            distance = {start: 0}
+            previous = {}
+            queue = [(0, start)]
+            while queue:
+                queue.sort()
+                length, point = queue.pop(0)
+                if point == end:
+                    break
+                for other in neighbours[point]:
+                    step = length + abs(other[0] - point[0]) + abs(other[1] - point[1])
+                    if step < distance.get(other, step + 1):
+                        distance[other] = step
+                        previous[other] = point
+                        queue.append((step, other))
+            if end in distance and (best is None or distance[end] < best[0]):
+                path = [end]
+                while path[-1] != start:
+                    path.append(previous[path[-1]])
+                best = (distance[end], path[::-1])
+    if best is None:
+        raise SystemExit('def_edit: no M1 strap inside %s/%s joins the branch of %s' % (join[0], join[1], kept.name))
+    path = best[1]
+    return ['M1 ( %d %d ) ( %d %d )' % (a[0], a[1], b[0], b[1]) for a, b in zip(path, path[1:])]
+
 def write_final(arguments, mapping, technology):
     text = Text(arguments.def_file)
+    design = wires.read_def(arguments.def_file, set())
+    masters = {master for master, _origin, _orient in design.components.values()}
+    macros = wires.read_macros(arguments.cell_lef, masters)
+    joins = json.load(open(arguments.joins))
     escaped = escaped_names(text)
     scratch = Text(arguments.routed)
     changes = mapping['wiring']
@@ -239,16 +364,45 @@ def write_final(arguments, mapping, technology):
         kept = [pin for pin in net.pins if pin not in lost.get(name, [])]
         statements = [net.texts[index] for index in range(len(net.statements)) if index not in stub]
         branch = []
+        strap = []
+        repeated = []
+        split = 0
         if name in gained:
             if name not in scratch.blocks:
                 raise SystemExit('def_edit: %s is missing from the routed copy' % name)
-            branch = wires.parse_net(name, scratch.blocks[name]).texts
+            routed = wires.parse_net(name, scratch.blocks[name])
+            branch = routed.texts
             if not branch:
                 raise SystemExit('def_edit: %s has no new branch in the routed copy' % name)
+            kept_statements = [net.statements[index] for index in range(len(net.statements)) if index not in stub]
+            kept_texts = [net.texts[index] for index in range(len(net.statements)) if index not in stub]
+
+            # Junctions lie at segment ends, as the router writes them: a C0
+            # segment that a branch node falls inside is written as two
+            # pieces with the same shape, and so is a branch segment. A
+            # branch statement that repeats a C0 one, such as the via of the
+            # same access, is dropped, so that the extractor sees one.
+            kept_statements, kept_texts, split = split_segments(kept_statements, kept_texts,
+                                                                nodes_of(routed.statements, technology))
+            routed.statements, routed.texts, _count = split_segments(routed.statements, routed.texts,
+                                                                     nodes_of(kept_statements, technology))
+            existing = set(kept_statements)
+            repeated = [index for index, statement in enumerate(routed.statements) if statement in existing]
+            routed.statements = [statement for index, statement in enumerate(routed.statements) if index not in repeated]
+            routed.texts = [text for index, text in enumerate(routed.texts) if index not in repeated]
+            statements = kept_texts
+            kept_net = wires.Net(name)
+            kept_net.statements = kept_statements
+            strap = pin_strap(design, macros, technology, kept_net, routed, tuple(joins[name]))
+            branch = routed.texts + strap
         pins = kept + [pin for pin in gained.get(name, []) if pin not in kept]
         blocks += regular_block(net_name(block), pins, head_tail(net), statements + branch, escaped)
-        report.append('%s: %d C0 statements kept, %d stub statements removed, %d branch statements added'
-                      % (name, len(statements), len(stub), len(branch)))
+        straps = len(strap)
+        report.append('%s: %d C0 statements kept, %d stub statements removed, %d branch statements added%s%s'
+                      % (name, len(statements), len(stub), len(branch),
+                         ', %d of them an M1 strap along the join pin' % straps if straps else '',
+                         ', %d repeated statements dropped' % len(repeated) if repeated else '')
+                      + (', %d C0 segments written in two pieces at a junction' % split if split else ''))
     for name, pins in sorted(mapping['new'].items()):
         if name not in scratch.blocks:
             raise SystemExit('def_edit: new net %s is missing from the routed copy' % name)
