@@ -143,6 +143,27 @@ acs_station_c0,setup_slack_ns,0.018885
 acs_station_c0,synth_cells,6467
 acs_station_c0,timed_endpoints,21474
 acs_station_c0,wire_length_um,390865
+acs_station_c1,bench_cycles,10835
+acs_station_c1,bench_idle_end_ns,6992.9
+acs_station_c1,bench_idle_start_ns,4637.9
+acs_station_c1,bench_ingress_gbps,543.4
+acs_station_c1,bench_read_burst_gbps,474.4
+acs_station_c1,bench_traffic_end_ns,6651.9
+acs_station_c1,bench_traffic_start_ns,3826.4
+acs_station_c1,cell_area_um2,2300.78
+acs_station_c1,cells_moved_pct,0
+acs_station_c1,core_area_um2,155705
+acs_station_c1,die_area_um2,155725
+acs_station_c1,excepted_endpoints,356
+acs_station_c1,exceptions,10
+acs_station_c1,hold_slack_ns,0.001482
+acs_station_c1,max_delays_ns,10.941
+acs_station_c1,period_ns,0.941
+acs_station_c1,power_mw,164.498
+acs_station_c1,setup_slack_ns,0.018885
+acs_station_c1,synth_cells,6466
+acs_station_c1,timed_endpoints,21474
+acs_station_c1,wire_length_um,390951
 acs_station_g1125,bench_cycles,11100
 acs_station_g1125,bench_idle_end_ns,6630.3
 acs_station_g1125,bench_idle_start_ns,4410.3
