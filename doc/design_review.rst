@@ -11,8 +11,9 @@ The station plan was reviewed before any design work by working concrete
 cases through it: ordinary traffic, limits and mode changes, and the area,
 pin and timing budgets. Findings R1 to R15 come from that review. A second
 review of the refined specification found cases C1 to C6, a review of the
-plan for the speed grade g1125 found G1 to G6 (Section 2), and a review of
-the plan for revision C0 found E1 to E5 (Section 3). The plan and
+plan for the speed grade g1125 found G1 to G6 (Section 2), a review of
+the plan for revision C0 found E1 to E5 (Section 3), and a review of the
+plan for revision C1 found S1 to S5 (Section 4). The plan and
 the specification were corrected for every finding, and each one is covered
 by a bench run, a check or a run record. Bench runs are named as in the
 Cascabel-ACS Station Specification, Section 13.1.
@@ -385,3 +386,87 @@ covers it. Bench runs are named as in the specification, Section 13.1.
        B0 and g1125 with their DEF checksums in the release run of C0
        (runs/r22)
 
+
+4 Revision C1 Findings
+======================
+
+The plan for revision C1, the stepping in STATUS as a metal-only change of
+the C0 top (Cascabel-ACS Station Specification, Section 17), was reviewed
+against the requirements, the C1 limits and the released project. Its
+findings are listed in the following table, each with the test or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - S1
+     - The interface defines ID as one 32-bit constant, and the released
+       bench compares all 32 bits. A driver that probes for
+       32'h4143_5301 does not attach to a part with a new ID, so its tables
+       are never written and every port drops every TLP.
+     - serious
+     - ID stays as released. The stepping goes into STATUS bits 15:8, which
+       read 0 in every released layout, so 0 means that table writes may
+       wait for a held egress and C1 reads 8'hC1.
+     - The C1 bench reads ID unchanged and STATUS[15:8] = 8'hC1; the
+       stepping check (``make stepping-check``) reads ID and STATUS[15:8]
+       of the released RTL (A0, B0, g1125), C0 and C1 over APB, 8'h00,
+       8'h00 and 8'hC1; the released benches pass unchanged on their own
+       design files (runs/r25)
+   * - S2
+     - Routing a changed net again in full redraws all of its wiring. A net
+       that starts at a north-edge pin on M5 or runs partly on M4 then
+       changes V3 to M5, and the frozen check, which compares every shape
+       on a held layer, fails. M2 is horizontal, so a vertical step needs
+       M3, and the claim that every mask above V2 is reused was wrong.
+     - serious
+     - Every C0 shape of an existing net stays. A net that gains a pin gets
+       a branch from a cell pin, a net that loses one loses only its stub
+       on M1 to M3, and the mapping lists each net's C0 layers and join
+       pin and rejects a stub above V2. M1 to M3, V1 and V2 may change,
+       and V3, M4 to M7 and V4 to V6 are held.
+     - The C1 sign-off's frozen check with the held layers, and the GDS
+       layers that differ from C0 (M1, M2, M3, V1, V2) in the run record;
+       the mapping with its joins and stubs (runs/r23, r24)
+   * - S3
+     - ``table_ready`` runs between the top's sequencer and the partitions,
+       inside the design. A bench that names ``dut.u_port0`` is rejected by
+       sign-off's design check, and sign-off's random mutants never include
+       the hand-made one, so nothing in the C1 run would show it caught.
+     - serious
+     - An assertion in the top's C1 RTL (``table_sequencer``) allows a
+       port's ``table_ready`` only while a request to that port is
+       outstanding, once per request. A bench step releases the egress of
+       a cancelled TA write while no request to that port is outstanding.
+       A planted fault of the C1 configuration makes the hand-made mutant.
+       The partition's RTL stays C0's.
+     - The C1 sign-off's design, bench and faults checks, with the planted
+       fault (``tests/faults/second_table_ready.patch``) failing the bench
+       (runs/r24)
+   * - S4
+     - C0's design files name ``build/c0/src``. Patching that copy for C1
+       makes a later C0 sign-off run C1's RTL and bench, and a second C1
+       build applies the patch twice and stops.
+     - serious
+     - C1 has its own copy, ``build/c1/src``, with both patches applied.
+       C0's copy and design files stay as they are.
+     - In one build folder, ``make revision-c1``, ``make revision-c0
+       SIGNOFF_FLAGS=--release`` and ``make revision-c1`` again, with
+       ``build/c0/src`` unchanged (runs/r25)
+   * - S5
+     - ``apb_pready`` is a register on ``apb_pclk``, so a write lasts whole
+       APB cycles and a count at the pins cannot show the margin, which
+       lies inside the core domain's share of the bound, under 2 ns of
+       30 ns.
+     - serious
+     - An own bench script repeats the worst-case writes at slower core
+       periods and reports the slowest period that still completes in 8
+       APB cycles, against the value of the specification's derivation.
+     - ``make write-bound-margin``: 1.111 ns measured against 1.000 ns
+       derived (runs/r24, r25)

@@ -383,7 +383,7 @@ Open items of the grade:
   offset of five builds, which varied from 7 to 20 ps at FF, so a rebuilt
   tree may land the top's registers up to about 8 ps from the partitions'
   mean; flat timing and the hold-buffer check show the result.
-* The APB hazard of Section 13 holds at the grade too.
+* The APB hazard of Section 14 holds at the grade too.
 
 12 Revision C0
 ==============
@@ -391,7 +391,7 @@ Open items of the grade:
 Revision C0 makes a table write (TABLE word 1) complete within a fixed
 bound whatever the crossbar does with the port's egress. In A0, B0 and g1125
 the write waits for its port's stages to advance. C0 therefore closes the
-APB hazard that Section 13 lists, for C0 alone. C0 is a functional ECO on the routed B0
+APB hazard that Section 14 lists, for C0 alone. C0 is a functional ECO on the routed B0
 databases of both levels, signed off at the A0 clock with B0's figures
 (Cascabel-ACS Station Specification, Section 16), and ``make revision-c0``
 builds it with its hand-off package in ``build/handoff/c0``. Pins, pin
@@ -431,9 +431,49 @@ The patch, its registers and its spares are as follows.
 * Scan chains, clock tree buffers, macros, pins and outlines are those of
   B0, and at most 2 % of B0's cells moved at each level (runs/r21).
 
-Open items of C0 are listed in Section 13.
+Open items of C0 are listed in Section 14.
 
-13 Status
+13 Revision C1
+==============
+
+Revision C1 lets software read the stepping. STATUS bits 15:8 read 8'hC1
+(STEPPING), where every earlier layout reads 0, and ID stays 32'h4143_5301
+(Cascabel-ACS Station Interface, Section 5.3). Nothing else changes: the
+register map, the access rules, the crossings and every outcome of C0 hold,
+so Sections 1 to 9 and Section 12 hold for C1. C1 is a metal-only change of
+the routed C0 top (Cascabel-ACS Station Specification, Section 17). Every
+cell of C0 keeps its master and place, fill included, and the partition is
+C0's in every view. Only M1 to M3 with V1 and V2 differ from C0's GDS, so
+the masks from V3 up are C0's. ``make revision-c1`` builds it with its
+hand-off package in ``build/handoff/c1``.
+
+The chip's software team reads STATUS once after reset and follows the rule
+that the following table gives for the value read.
+
+==============  ==============================  ======================================================
+STATUS[15:8]    Layouts                         Table writes (TABLE word 1)
+==============  ==============================  ======================================================
+8'h00           A0, B0, g1125, C0               Write a port's table only while its egress flows, or
+                                                accept that the transfer and every later core-domain
+                                                access wait while the egress is held. Put no time-out
+                                                on this slave's transfers.
+8'hC1           C1                              A write completes within 8 ``apb_pclk`` cycles for any
+                                                ``egress<n>_ready``. A bus time-out above 8 cycles may
+                                                cover it.
+==============  ==============================  ======================================================
+
+Software must not compare ID with a new value to find C1, since ID is the
+same in every layout, and must treat any STEPPING value other than 8'hC1 as
+0 until a later stepping states otherwise. C0 completes table writes as C1
+does but reads 0, so a driver keeps the A0 rule on it.
+
+The change uses six spare cells of the top, all in the 20 um bin beside the
+APB slave (``spare_and_052``, ``spare_mux_043``, ``spare_mux_051``,
+``spare_nand_048``, ``spare_nand_054``, ``spare_inv_042``), and redraws 13
+nets on M1 to M3 (runs/r23, r24). The spares left for later metal-only
+fixes are listed in runs/r24.
+
+14 Status
 =========
 
 This section lists what is closed and open in each revision.
@@ -449,6 +489,11 @@ This section lists what is closed and open in each revision.
   both levels in one release run from a clean checkout (runs/r22), which
   also built its hand-off package and rebuilt the layouts of releases 1.0
   and 1.1 with their DEF checksums.
+* Release 1.3 is commit 62e9728. Revision C1 (Section 13) was signed off in
+  one release run from a clean checkout (runs/r25): the partition by its C0
+  run and the top by its C1 run. The run also built C1's hand-off package
+  and rebuilt the layouts of releases 1.0, 1.1 and 1.2 with their DEF
+  checksums.
 * A0 is signed off (runs/r16, repeated in r18). Both levels give SIGNOFF
   PASS on the frozen outline (partition die 253.584 x 103.140 um, top die
   276.624 x 562.950 um), and the project's own checks pass, flat timing
@@ -463,7 +508,7 @@ This section lists what is closed and open in each revision.
 * The timing of the ``rst_n`` assertion edge (Section 1) is a chip
   requirement still to be checked in the constraints.
 * Open hazard for the chip's bus and software in A0, B0 and g1125, closed in
-  C0 (Section 12): a table write (TABLE word 1)
+  C0 and C1 (Sections 12 and 13): a table write (TABLE word 1)
   to a port whose egress buffer the crossbar holds full waits for that port,
   as the Cascabel-ACS Station Interface states under Requests That Meet.
   Condition: ``egress<n>_ready`` low while a commit to port n is in flight.
@@ -477,14 +522,32 @@ This section lists what is closed and open in each revision.
   of a port only while its egress flows, or accept the stall. The design is
   not changed for this in release 1.0 or the speed grade. In C0 the write
   completes within 8 ``apb_pclk`` cycles whatever the egress does, so the
-  hazard does not arise there.
+  hazard does not arise there. Software can tell C1 from the others by
+  STATUS[15:8] (Section 13), but not C0, which reads 0.
 * Open items of C0: the longest table write measured by the bench equals
   the derived bound of 8 APB cycles, so the bench reaches the bound but
   never shows how close the worst case comes to a ninth cycle (r21). The bench
   checks one ``table_ready`` per request only through its effects on
   headers and readback, and a second pulse for a cancelled TA write cannot
-  be seen at the pins (r21). The partition's flow reads -11.5 ps at
+  be seen at the pins (r21). C1's RTL asserts one pulse per request, and its
+  bench catches that mutant (r24), but the released C0 bench keeps the
+  weakness. The partition's flow reads -11.5 ps at
   ``table_ready`` against a stricter budget reference than sign-off, which
   reads +31.3 ps, as in B0 (-1.8 ps against sign-off's pass). The worst
   data transition in the partition, 107.8 ps, is on a patch cell, within
   the 110 ps limit.
+* Open in C0 and C1: a qf first held in the ingress port register in the
+  cycle after the last low ``egress<n>_ready``, while a side write starts,
+  reaches the egress port register after up to 14 cycles with
+  ``egress<n>_ready`` high from its first cycle. It meets the stall that the
+  low ready began, but the latency rule names only ``egress_ready``, and the
+  bench counts the qf as free of back-pressure. It showed once, at exactly
+  0.941 ns in a 1 fs simulation (runs/r24).
+* Open items of C1: none of its own beyond those of C0. The bench's longest
+  table write still equals the 8-cycle bound at 0.941 ns, and the
+  write-bound check shows the margin instead: every worst-case write keeps
+  8 cycles up to a core period of 1.111 ns, against 1.000 ns derived
+  (runs/r24). The C1 stage's own extraction of the top reads about 13 %
+  more wire resistance than the C0 stage's, so its flat setup figure is
+  7 ps lower than C0's on the same path. Sign-off's extraction gives both
+  tops the same slacks.

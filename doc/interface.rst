@@ -337,7 +337,7 @@ Address                     Name            Access   Domain  Reset         Funct
 ==========================  ==============  =======  ======  ============  ==============================
 0x0000                      ID              RO       APB     0x4143_5301   block identifier
 0x0004                      INT_ENABLE      RW       APB     0x0000_0000   interrupt enable
-0x0008                      STATUS          RO       APB     see 5.3       core ready, log non-empty
+0x0008                      STATUS          RO       APB     see 5.3       ready, log, stepping
 0x0010                      CTRL            RW       core    0x0000_0120   idle time, log enable
 0x0014                      LOG_HEAD        RO       core    0             oldest record index
 0x0018                      LOG_COUNT       RO       core    0             records held
@@ -366,6 +366,7 @@ ID             31:0    32'h4143_5301
 INT_ENABLE     0       ``log_interrupt`` enable
 STATUS         0       core ready: core domain out of reset and the table clear done
 STATUS         1       log non-empty (LOG_COUNT not 0)
+STATUS         15:8    STEPPING, a constant: 8'hC1 in revision C1, 0 in every earlier one
 CTRL           7:0     ``idle_cycles`` of all four partitions, reset 32
 CTRL           8       log enable, reset 1
 LOG_HEAD       7:0     index of the oldest record
@@ -379,8 +380,8 @@ TABLE p,i,1    31:0    entry bits 63:32, bits 31:29 read 0
 LOG e,w        31:0    record bits 32w+31 : 32w, w = 0 to 7
 =============  ======  =================================================================
 
-Both STATUS bits are synchronized into the APB domain, so they follow the core
-domain by a few ``apb_pclk`` cycles. ``log_interrupt`` is a registered
+STATUS bits 0 and 1 are synchronized into the APB domain, so they follow the
+core domain by a few ``apb_pclk`` cycles. ``log_interrupt`` is a registered
 ``INT_ENABLE[0]`` AND STATUS bit 1. It is a level and falls when the log is
 emptied or the enable is cleared.
 
@@ -397,12 +398,30 @@ A write to TABLE p,i,0 only loads the low half into the staging register of
 port p. A write to TABLE p,i,1 commits ``{apb_pwdata, staged low half}`` as
 entry i of port p, with bits 63:61 forced to 0, to the shadow and to the
 partition. That transfer completes after the partition's ``table_ready``, so
-in A0, B0 and g1125 it waits out egress back-pressure. In revision C0 it
-completes within 8 ``apb_pclk`` cycles whatever ``egress_ready`` does
+in A0, B0 and g1125 it waits out egress back-pressure. In revisions C0 and C1
+it completes within 8 ``apb_pclk`` cycles whatever ``egress_ready`` does
 (Section 6). The staging register holds data only, keeps
 its value after a commit, and is cleared by ``rst_n``. Reads of TABLE return
 the shadow, never the staging register. The entry layout is given in the
 Station Specification, Section 5.1.
+
+STEPPING gives the stepping letter (A to F) and the metal revision as two
+hex digits. ID is 32'h4143_5301 in every stepping, since software compares
+all of its bits, so STEPPING is the only register that tells the steppings
+apart. The following table gives its value in each released layout and the
+rule for TABLE word-1 writes that software must follow for that value.
+
+==============================  ==============  ==================================================
+Layout                          STATUS[15:8]    TABLE p,i,1 write
+==============================  ==============  ==================================================
+A0, B0, grade g1125, C0         8'h00           may wait for a held ``egress<p>_ready``
+C1                              8'hC1           completes within 8 ``apb_pclk`` cycles (Section 6)
+==============================  ==============  ==================================================
+
+A value of 0 does not tell C0 from the steppings before it, so software that
+reads 0 must assume that a table write to a port can wait for as long as its
+egress is held, and that every later access waits behind it. C0 behaves as
+C1 here, but cannot show it.
 
 The log holds up to 256 records, from LOG_HEAD to LOG_HEAD + LOG_COUNT - 1
 modulo 256. A read of LOG e,w outside that range returns undefined data.
@@ -487,9 +506,10 @@ address or resource, and states where the order is free.
      - The staging register has no index, so entry j receives the staged low
        half.
 
-In revision C0 the outcomes of the following table replace those of the
-table above where both name the same requests. Every other row holds for C0
-as stated. Revision C0 is described in the Station Specification, Section 16.
+In revisions C0 and C1 the outcomes of the following table replace those of
+the table above where both name the same requests. Every other row holds for
+C0 and C1 as stated. Revision C0 is described in the Station Specification,
+Section 16, and C1, which changes only STATUS bits 15:8, in Section 17.
 
 .. list-table::
    :header-rows: 1

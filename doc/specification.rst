@@ -930,8 +930,16 @@ as follows.
 
 * The side write starts at an edge after which the request is pending, the
   table clear is done, ``stage_advance`` was low in the cycle before and no
-  side write is under way. It never starts without back-pressure, so the
-  latency rule of Section 3.3 is untouched.
+  side write is under way. It never starts without back-pressure. Its two
+  held cycles can follow a stall into cycles with ``egress_ready`` already
+  high, and the skid entry is still full in the cycle after the last low
+  one, so a qf first held in the ingress port register in that cycle, while
+  a side write starts, reaches the egress port register after up to 14
+  cycles with ``egress_ready`` high from its first cycle (r24). That qf
+  meets the stall that the low ``egress_ready`` began, which the latency
+  rule of Section 3.3 leaves out, but the rule's wording, which names only
+  ``egress_ready``, does not say so, and the bench counts the qf as free of
+  back-pressure.
 * The macro returns the old word of the written address, which replaces the
   read data that TD holds. The re-read in cycle s + 1 reads TD's index again
   and restores it, so the header in TD sees one whole entry: the new one if
@@ -1036,3 +1044,114 @@ cell, which ties every input and clock pin. Spares are named
 ``spare_<kind>_<n>`` and their tie cells ``spare_tie_<n>``, so that a later
 ECO finds them by name, and they are placed at their bin's centre for
 legalization. The partition has 679 spares and the top 184 (runs/r21).
+
+
+17 Revision C1
+==============
+
+No register of A0, B0, g1125 or C0 tells the steppings apart, so a driver
+cannot know whether table writes to a held port stall (A0, B0, g1125) or
+complete within the bound of Section 16.2 (C0), and must keep the A0 rule
+everywhere. Revision C1 makes the stepping readable. It changes nothing
+else, and every outcome of C0 holds. C0 is an all-layer stepping with spare
+cells, so C1 is made by metal alone: every cell of the C0 top keeps its
+master and place, fill included, and the partition is C0's in every view.
+A0, B0, g1125 and C0 stay as released.
+
+17.1 Stepping Field
+-------------------
+
+STATUS bits 15:8 are the read-only field STEPPING, 8'hC1 in C1: the
+stepping letter (A to F) and the metal revision as two hex digits. In every
+released layout these bits read 0, so 0 tells software to assume that a
+table write may wait for a held egress. ID keeps 32'h4143_5301, because
+software written to the released interface compares all 32 bits of it. A
+write to STATUS still completes with PSLVERR and no effect. The field is a
+constant of the APB slave's local read data, so a STATUS read in its access
+phase sets bits 15, 14 and 8 of the read-data register, and nothing else of
+the register's next state changes.
+
+17.2 Metal-Only Change
+----------------------
+
+The C1 RTL is synthesized only as a reference. Bit-parallel simulation of
+the routed C0 netlist of the top against that synthesis finds the register
+inputs whose next state changed, the read-data register's bits 15, 14 and
+8, and the term that each gains, the STATUS read in its access phase. The
+term is found as an AND of existing nets near those registers, and it is
+built, with one OR for each bit, from the spare cells of the top's bin
+beside the APB slave (``spare_<kind>_<n>``, Section 16.3): an AND2 for the
+term, an AO22 (A1 = A2 = the old input) for bits 15 and 14, and
+NAND(INV(old input), NAND(term)) for bit 8. A used spare's inputs leave its
+tie net, and the tie cell stays with its other loads.
+
+Every C0 shape of an existing net stays. A net that gains a pin gets a new
+branch from one of its cell pins, the nearest whose access is free. A net
+that loses a pin loses only the wiring that served that pin alone, its
+stub, which lies on M1 to M3 with V1 and V2. The register inputs' old nets
+had two pins each, so their whole wire is such a stub, and their new wire
+starts at their driver. New nets and branches are routed on M2 and M3.
+
+The router cannot add to a net's wiring without routing the whole net
+again, and in a routed design it moves neighbouring wires. The branches
+and new nets are therefore routed in a copy of the top in which every other
+net within 20 um of the change is held as special wiring, and each net that
+gains a pin keeps only its join pin and new pins, with its C0 wiring held
+as another net. The routed branches are then added to the C0 wiring of
+their nets in C0's DEF. Where a branch meets C0's wiring inside a segment,
+the segment is written as two pieces of the same shape, and a via that a
+branch repeats is dropped, so that the extractor and the cut rules see one
+contact. Where a branch reaches the join pin by another access point than
+C0's wiring, an M1 strap inside the pin's own shape joins the two. M1 to M3,
+V1 and V2 change, and V3, M4 to M7 and V4 to V6 are C0's masks.
+
+Timing keeps C0's figures: the A0 period, 10 ps of hold uncertainty and
+110 ps of data transition. The read-data register is on ``apb_pclk``, so the
+new paths have several nanoseconds of setup slack. A spare drives a longer
+wire than synthesis would give it, so the spares' transitions and the hold
+at FF of the registers that they reach are read from the C1 reports. A
+repair, had one been needed, would have used other spares or other routes,
+never new cells.
+
+17.3 Sources and Verification
+-----------------------------
+
+The C1 change to the RTL, the model and the testbench is one patch,
+``eco/c1.patch``. ``make c1-sources`` copies ``rtl/``, ``model/`` and
+``tb/`` into ``build/c1/src`` and applies ``eco/c0.patch`` and then
+``eco/c1.patch``, and ``designs/acs_station_c1.json`` names that copy, so
+C0's copy and design files stay as C0 built them. The partition's files of
+the copy equal C0's, and its C0 sign-off run, on the same GDS and RTL,
+serves the C1 top.
+
+The C1 bench reads ID on all 32 bits, unchanged, and STATUS with bits 15:8
+equal to 8'hC1. The released benches of A0, B0, g1125 and C0 are not
+changed, and an own check (``make stepping-check``) reads ID and STATUS over
+APB from the released RTL, from C0's copy and from C1's, and expects 8'h00,
+8'h00 and 8'hC1.
+
+The bench may not reach inside the design, and ``table_ready`` runs between
+the top's sequencer and the partitions. The C1 RTL of ``table_sequencer``
+therefore asserts that a port's ``table_ready`` is high only while a request
+to that port is outstanding, and only once for it: the pulse is registered
+a cycle before ``table_valid`` falls, so a pulse in that cycle, or with
+``table_valid`` low, fails the run. The assertion adds no logic. The
+``table_writes`` run adds a step on a port that carries only NOP qfs, so
+that TA takes a commit at the first advancing edge, with the egress held
+from a swept cycle of the commit (0 to 64) and released only after the
+commit has completed on APB, with nothing else sent to the port. At the
+offsets where the stall begins just after TA took the write, the side path
+carries it out and TA cancels it, so the stages advance over a cancelled
+write with no request outstanding. A second pulse there, the hand-made C0
+mutant, meets the assertion. The C1 configuration plants that mutant as a
+fault, which must fail the bench.
+
+A write lasts whole APB cycles at the pins, so the bound's margin lies
+inside the core domain's share of it and cannot show at 0.941 ns. An own
+check (``make write-bound-margin``) repeats the ``table_writes`` run at
+slower core periods and finds by bisection, to 1 ps, the slowest period at
+which every write of the worst-case scenarios (read bursts that fill every
+slot with the egress high, and the egress held at every port) completes
+within 8 APB cycles. The derivation of Section 16.2 gives 1.000 ns: three
+APB cycles (30 ns) remain for the core domain, and the acknowledge is set
+at most 30 core cycles after the APB edge that sets the request.

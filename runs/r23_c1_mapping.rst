@@ -1,3 +1,8 @@
+.. ============================================================================
+.. r23_c1_mapping.rst
+.. C1 spare mapping of the top, before routing
+.. ============================================================================
+
 =====================================
 r23 C1 Spare Mapping of the Top
 =====================================
