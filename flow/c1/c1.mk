@@ -219,12 +219,13 @@ ci-signoff-c1: c1-sources
 # Picture
 # =============================================================================
 
-# The window of the change on the top's north strip: cells grey, spares
-# blue, used spares red, the changed registers orange, new M2 wires green
-# and new M3 wires white
+# The window of the change on the top's north strip: partitions and
+# SRAMs dark, cells grey, spares blue, used spares red, the changed
+# registers orange, new M2 wires green and new M3 wires white
 .PHONY: pictures-c1
 pictures-c1: $(STATION_C1_DIR)/$(STATION).gds
 	@mkdir -p $(BUILD)/pictures
 	$(PYTHON_EXE) flow/c1/metal_picture.py --def $(STATION_C1_DIR)/$(STATION).def --routed $(C1_ROUTE_DIR)/routed.def \
-	  --mapping $(C1_MAPPING) --lef $(CELL_LEFS) --window $$(cat $(C1_ROUTE_DIR)/window.txt) \
+	  --mapping $(C1_MAPPING) --lef $(CELL_LEFS) $(MACRO_LEFS) $(PORT_C0_VIEWS_DIR)/$(PORT).lef \
+	  --window $$(cat $(C1_ROUTE_DIR)/window.txt) \
 	  --out $(BUILD)/pictures/$(STATION)_c1.png

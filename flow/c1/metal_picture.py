@@ -20,6 +20,7 @@ import def_wires as wires  # noqa: E402
 COLOURS = {
     'background': (16, 16, 24),
     'cell': (70, 74, 86),
+    'macro': (38, 42, 54),
     'spare': (60, 170, 255),
     'used': (235, 50, 40),
     'register': (250, 190, 60),
@@ -44,8 +45,9 @@ def main():
     used = {name for name, _pins in mapping['cells'] if name.startswith('spare_')}
     registers = {name for name, _pins in mapping['cells'] if not name.startswith('spare_')}
     sizes = picture.read_sizes(arguments.lef)
-    _die, components = picture.read_def(arguments.def_file)
+    die, components = picture.read_def(arguments.def_file)
     x1, y1, x2, y2 = arguments.window
+    x1, y1, x2, y2 = max(x1, die[0]), max(y1, die[1]), min(x2, die[2]), min(y2, die[3])
     scale = arguments.width / (x2 - x1)
     height = int(round((y2 - y1) * scale))
     image = numpy.zeros((height, arguments.width, 3), dtype=numpy.uint8)
@@ -59,7 +61,7 @@ def main():
         image[max(0, top):max(0, bottom), max(0, left):min(arguments.width, right)] = colour
 
     # Cells and spares under the new wires, the cells of the change above them
-    layers = {'cell': [], 'spare': [], 'register': [], 'used': []}
+    layers = {'macro': [], 'cell': [], 'spare': [], 'register': [], 'used': []}
     for name, master, x, y, _orient in components:
         if any(fnmatch.fnmatch(master, pattern) for pattern in arguments.skip) or master not in sizes:
             continue
@@ -67,7 +69,7 @@ def main():
         if x + width < x1 or x > x2 or y + tall < y1 or y > y2:
             continue
         kind = 'used' if name in used else 'register' if name in registers else \
-            'spare' if name.startswith('spare_') else 'cell'
+            'spare' if name.startswith('spare_') else 'macro' if width > 10 and tall > 10 else 'cell'
         layers[kind].append((x, y, width, tall))
     def cells(kinds):
         for kind in kinds:
@@ -75,7 +77,7 @@ def main():
                 inset = 0.02
                 box(x + inset, y + inset, x + width - inset, y + tall - inset, COLOURS[kind], 2)
 
-    cells(('cell', 'spare'))
+    cells(('macro', 'cell', 'spare'))
 
     # New wiring: every statement of the routing copy
     routed = wires.read_def(arguments.routed)
