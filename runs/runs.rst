@@ -56,6 +56,8 @@ r22    3633e95  acs_port     release 1.2, C0  +5.5      0         +5.2  0       
 r22    3633e95  acs_station  release 1.2, C0  +18.9     0         +1.5  0         0     155,705 core
 r23    15e2f0b  acs_station  C1 mapping       n/a       n/a       n/a   n/a       n/a   155,705 core
 r24    307fe14  acs_station  C1, sign-off     +18.9     0         +1.5  0         0     155,705 core
+r25    62e9728  acs_port     release 1.3, C0  +5.5      0         +5.2  0         0     25,389 core
+r25    62e9728  acs_station  release 1.3, C1  +18.9     0         +1.5  0         0     155,705 core
 =====  =======  ===========  ===============  ========  ========  ====  ========  ====  ===========
 
 The r03 figure is the scan group, which the layout constraints time at the
