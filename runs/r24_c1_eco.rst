@@ -70,6 +70,10 @@ every cell and layer of both files compared) are the masks that C1 needs::
   layers that differ: M1 drawing, M2 drawing, M3 drawing, V1 drawing, V2 drawing
 
 No cell placement differs, and V3, M4 to M7 and V4 to V6 are unchanged.
+``doc/images/acs_station_c1.png`` (``make pictures-c1``) shows the window of
+the change on the top's north strip, with the six used spares in red, the
+three read-data registers in orange and the new M2 and M3 wires in green and
+white.
 Sign-off's frozen check agrees, and counts the rerouted nets as the mapping
 does::
 
