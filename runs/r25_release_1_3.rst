@@ -100,7 +100,36 @@ The write-bound margin is 1.111 ns against the 1.000 ns derived, and the
 stepping read gives 8'h00 for the released RTL and C0 and 8'hC1 for C1, with
 ID 32'h4143_5301 in all three.
 
-3 Not Checked
+3 C0 and C1 in One Build Folder
+===============================
+
+In the same build folder, after the release run, ``make revision-c0
+SIGNOFF_FLAGS=--release`` (05:43 to 06:24) and then ``make revision-c1``
+again (06:24 to 07:00) both passed. The C0 run rebuilt nothing and signed off
+both C0 levels with ``--release``, so C0's sign-off read C0's copy and
+design files, untouched by the C1 build. The second C1 run applied no patch
+again, since the copy's inputs had not changed, and gave the same verdicts.
+The SHA-256 over every file of ``build/c0/src`` was the same after the
+release run, after the C0 run and after the second C1 run::
+
+  SIGNOFF PASS acs_port_c0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS acs_station_c0: 31 passed; not applicable: antenna, rebuilt, faults
+  revision C0: 40 min
+  revision C0 steps passed
+  8c3321fec08c503081680b103a047e9610e74ccff49967594c650446f27dc8a1  -   (build/c0/src)
+  SIGNOFF PASS acs_port_c0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS acs_station_c1: 32 passed; not applicable: antenna, rebuilt
+  revision C1: 36 min
+  revision C1 steps passed
+  8c3321fec08c503081680b103a047e9610e74ccff49967594c650446f27dc8a1  -   (build/c0/src)
+
+The released benches of A0, B0 and g1125 passed unchanged on their own
+design files (``signoff run --only lock,design,bench`` of
+``signoff/acs_station.toml``, ``acs_station_b0.toml`` and
+``acs_station_g1125.toml`` at commit 3a68b3f), and C0's passed in the C0
+run above.
+
+4 Not Checked
 =============
 
 The top's DRC ran on 320 of its 1,596 windows, as every top run does. A0,
