@@ -1,0 +1,13 @@
+# =============================================================================
+# acs_station_c1_traffic.toml
+# Top power in the workload's traffic window
+# =============================================================================
+
+# The released configuration with the power window set to the bench's
+# traffic window, for D0's baseline. Only the power check is run from it.
+include = "signoff/acs_station_c1.toml"
+name    = "acs_station_c1_traffic"
+
+[power]
+from_ns = "traffic_start_ns"
+to_ns   = "traffic_end_ns"
