@@ -1,9 +1,12 @@
 diff --git a/rtl/acs_port.sv b/rtl/acs_port.sv
-index 9ec9e5e..1c8a9f1 100644
+index 9ec9e5e..4e5c06b 100644
 --- a/rtl/acs_port.sv
 +++ b/rtl/acs_port.sv
-@@ -173,6 +173,8 @@ module acs_port #(
+@@ -171,8 +171,11 @@ module acs_port #(
+     .HEADER_SLOTS (S)
+   ) u_table_port (
      .clk             (clk),
++    .root_clk        (root_clk),
      .clk_ta          (clk_ta),
      .rst_core_n      (rst_core_n),
 +    .rst_sync_n      (rst_sync_n),
@@ -11,7 +14,7 @@ index 9ec9e5e..1c8a9f1 100644
      .table_valid     (table_valid),
      .table_index     (table_index),
      .table_data      (table_data),
-@@ -221,6 +223,7 @@ module acs_port #(
+@@ -221,6 +224,7 @@ module acs_port #(
        .clk_ck             (clk_ck),
        .clk_km             (clk_km),
        .rst_core_n         (rst_core_n),
@@ -19,16 +22,20 @@ index 9ec9e5e..1c8a9f1 100644
        .scan_enable        (scan_enable),
        .stage_advance      (stage_advance),
        .insert_write       (insert_write),
-@@ -313,6 +316,8 @@ module acs_port #(
+@@ -311,8 +315,12 @@ module acs_port #(
+   keep_mask #(
+     .HEADER_SLOTS (S)
    ) u_keep_mask (
++    .root_clk           (root_clk),
      .clk_c1             (clk_c1),
      .rst_core_n         (rst_core_n),
 +    .rst_sync_n         (rst_sync_n),
++    .stage_advance      (stage_advance),
 +    .scan_enable        (scan_enable),
      .ck_valid           (ck_qf_valid),
      .ck_seq             (ck_qf_seq),
      .km_valid           (km_valid),
-@@ -407,6 +412,8 @@ module acs_port #(
+@@ -407,6 +415,8 @@ module acs_port #(
      .clk_c2        (clk_c2),
      .clk_er        (clk_er),
      .rst_core_n    (rst_core_n),
@@ -38,7 +45,7 @@ index 9ec9e5e..1c8a9f1 100644
      .port_id       (port_id),
      .c1_valid      (c1_valid),
 diff --git a/rtl/acs_station.sv b/rtl/acs_station.sv
-index df42b54..8d4d38f 100644
+index df42b54..20f4ca7 100644
 --- a/rtl/acs_station.sv
 +++ b/rtl/acs_station.sv
 @@ -136,6 +136,7 @@ module acs_station (
@@ -57,9 +64,19 @@ index df42b54..8d4d38f 100644
      .access_start     (access_start),
      .access_write     (access_write),
      .access_address   (access_address),
-@@ -290,6 +292,7 @@ module acs_station (
+@@ -264,6 +266,7 @@ module acs_station (
+   header_log u_log (
+     .clk          (clk),
+     .log_clk      (log_clk),
++    .log_open     (log_clock_enable),
+     .core_rst_n   (core_rst_n),
+     .scan_enable  (scan_enable),
+     .log_enable   (log_enable),
+@@ -289,7 +292,9 @@ module acs_station (
+   violation_counters u_counters (
      .clk         (clk),
      .log_clk     (log_clk),
++    .log_open    (log_clock_enable),
      .core_rst_n  (core_rst_n),
 +    .scan_enable (scan_enable),
      .event_valid (port_event_valid),
@@ -223,7 +240,7 @@ index f552f0b..a10c33d 100644
    // Response
    // ==========================================================================
 diff --git a/rtl/drop_report.sv b/rtl/drop_report.sv
-index 5aa71a1..baecd2f 100644
+index 5aa71a1..c11c8a9 100644
 --- a/rtl/drop_report.sv
 +++ b/rtl/drop_report.sv
 @@ -9,6 +9,8 @@ module drop_report (
@@ -244,10 +261,10 @@ index 5aa71a1..baecd2f 100644
 +  logic c2_notice_enable;
 +  logic c2_notice_clk;
 +
-+  assign c2_notice_enable = (|c1_lane_valid) | ~rst_sync_n;
++  assign c2_notice_enable = (stage_advance & (|c1_lane_valid)) | ~rst_sync_n;
 +
 +  clock_gate u_c2_notice_gate (
-+    .clk         (clk_c2),
++    .clk         (root_clk),
 +    .enable      (c2_notice_enable),
 +    .test_enable (scan_enable),
 +    .gclk        (c2_notice_clk)
@@ -267,10 +284,10 @@ index 5aa71a1..baecd2f 100644
 +  logic er_notice_enable;
 +  logic er_notice_clk;
 +
-+  assign er_notice_enable = (|c2_lane_valid) | ~rst_sync_n;
++  assign er_notice_enable = (stage_advance & (|c2_lane_valid)) | ~rst_sync_n;
 +
 +  clock_gate u_er_notice_gate (
-+    .clk         (clk_er),
++    .clk         (root_clk),
 +    .enable      (er_notice_enable),
 +    .test_enable (scan_enable),
 +    .gclk        (er_notice_clk)
@@ -326,10 +343,18 @@ index 5aa71a1..baecd2f 100644
  
  endmodule
 diff --git a/rtl/header_log.sv b/rtl/header_log.sv
-index 802b204..8b136c3 100644
+index 802b204..2df408d 100644
 --- a/rtl/header_log.sv
 +++ b/rtl/header_log.sv
-@@ -122,14 +122,12 @@ module header_log (
+@@ -6,6 +6,7 @@
+ module header_log (
+   input  logic              clk,
+   input  logic              log_clk,
++  input  logic              log_open,
+   input  logic              core_rst_n,
+   input  logic              scan_enable,
+   input  logic              log_enable,
+@@ -122,14 +123,12 @@ module header_log (
        write_keep    <= 1'b0;
        write_address <= 8'd0;
        next_port     <= 2'd0;
@@ -344,7 +369,7 @@ index 802b204..8b136c3 100644
          count    <= count - freed;
          nonempty <= (count != freed);
        end else if (grant) begin
-@@ -216,31 +214,78 @@ module header_log (
+@@ -216,31 +215,79 @@ module header_log (
    // Read port
    always_ff @(posedge log_clk) begin
      if (!core_rst_n) begin
@@ -380,15 +405,16 @@ index 802b204..8b136c3 100644
 +  // Host access registers
 +  // ==========================================================================
 +
-+  // The gate is fed from log_clk, so the registers behind it are clocked
-+  // only while both gates are open.
++  // The gate takes the free clock with the log gate's enable in its own, so
++  // that its registers are clocked only while both are open and lie no
++  // deeper in the tree than the log gate's.
 +  logic access_clock_enable;
 +  logic access_clk;
 +
-+  assign access_clock_enable = ~core_rst_n | free_request | read_request | read_wait;
++  assign access_clock_enable = (log_open & (free_request | read_request | read_wait)) | ~core_rst_n;
 +
 +  clock_gate u_access_gate (
-+    .clk         (log_clk),
++    .clk         (clk),
 +    .enable      (access_clock_enable),
 +    .test_enable (scan_enable),
 +    .gclk        (access_clk)
@@ -433,33 +459,38 @@ index 802b204..8b136c3 100644
    assign read_data = data_reg;
  
 diff --git a/rtl/keep_mask.sv b/rtl/keep_mask.sv
-index 9662275..34f033e 100644
+index 9662275..6b2b0fc 100644
 --- a/rtl/keep_mask.sv
 +++ b/rtl/keep_mask.sv
-@@ -8,6 +8,8 @@ module keep_mask #(
+@@ -6,8 +6,12 @@
+ module keep_mask #(
+   parameter int HEADER_SLOTS = 4
  ) (
++  input  logic                           root_clk,
    input  logic                           clk_c1,
    input  logic                           rst_core_n,
 +  input  logic                           rst_sync_n,
++  input  logic                           stage_advance,
 +  input  logic                           scan_enable,
    input  logic                           ck_valid,
    input  logic [1:0]                     ck_seq,
    input  logic                           km_valid,
-@@ -161,7 +163,22 @@ module keep_mask #(
+@@ -161,7 +165,23 @@ module keep_mask #(
      end
    end
  
 -  always_ff @(posedge clk_c1) begin
 +  // The held drops are loaded only when drops are held next. Their count
 +  // and positions are read only through the bases and the pending flags,
-+  // which are zero otherwise.
++  // which are zero otherwise. The gates here take the root clock with the
++  // stage advance in their enables, as the stage gate does.
 +  logic pending_enable;
 +  logic pending_clk;
 +
-+  assign pending_enable = pending_valid_next | ~rst_sync_n;
++  assign pending_enable = (stage_advance & pending_valid_next) | ~rst_sync_n;
 +
 +  clock_gate u_pending_gate (
-+    .clk         (clk_c1),
++    .clk         (root_clk),
 +    .enable      (pending_enable),
 +    .test_enable (scan_enable),
 +    .gclk        (pending_clk)
@@ -469,7 +500,7 @@ index 9662275..34f033e 100644
      pending_seq      <= later_seq;
      pending_lanes    <= later_lanes;
      pending_drop_pos <= later_drop_pos;
-@@ -251,8 +268,36 @@ module keep_mask #(
+@@ -251,8 +271,36 @@ module keep_mask #(
      c1_data    <= km_data;
      c1_removed <= removed;
      c1_anchor  <= anchor;
@@ -483,10 +514,10 @@ index 9662275..34f033e 100644
 +  logic notice_enable;
 +  logic notice_clk;
 +
-+  assign notice_enable = (|drop_current) | (current_base != 3'd0) | ~rst_sync_n;
++  assign notice_enable = (stage_advance & ((|drop_current) | (current_base != 3'd0))) | ~rst_sync_n;
 +
 +  clock_gate u_notice_gate (
-+    .clk         (clk_c1),
++    .clk         (root_clk),
 +    .enable      (notice_enable),
 +    .test_enable (scan_enable),
 +    .gclk        (notice_clk)
@@ -509,7 +540,7 @@ index 9662275..34f033e 100644
  
    assign busy = pending_valid | c1_valid;
 diff --git a/rtl/slot_check.sv b/rtl/slot_check.sv
-index cf34265..28ae5b4 100644
+index cf34265..b3f57e9 100644
 --- a/rtl/slot_check.sv
 +++ b/rtl/slot_check.sv
 @@ -10,6 +10,7 @@ module slot_check (
@@ -520,7 +551,7 @@ index cf34265..28ae5b4 100644
    input  logic         scan_enable,
    input  logic         stage_advance,
    input  logic         insert_write,
-@@ -75,8 +76,28 @@ module slot_check (
+@@ -75,8 +76,29 @@ module slot_check (
      end
    end
  
@@ -532,15 +563,16 @@ index cf34265..28ae5b4 100644
 +  end
 +
 +  // An empty slot's record is not loaded. Each stage's record is read only
-+  // while the valid bit loaded with it is set, and reset opens the record
-+  // gates as it opens the stage gates.
++  // while the valid bit loaded with it is set. The record gates take the
++  // root clock with the stage advance in their enables, so that they add no
++  // level below the stage gates, and reset opens them as it opens those.
 +  logic ta_record_enable;
 +  logic ta_record_clk;
 +
-+  assign ta_record_enable = hx_valid | ~rst_sync_n;
++  assign ta_record_enable = (stage_advance & hx_valid) | ~rst_sync_n;
 +
 +  clock_gate u_ta_record_gate (
-+    .clk         (clk_ta),
++    .clk         (clk),
 +    .enable      (ta_record_enable),
 +    .test_enable (scan_enable),
 +    .gclk        (ta_record_clk)
@@ -550,7 +582,7 @@ index cf34265..28ae5b4 100644
      ta_seq          <= hx_seq;
      ta_pos          <= hx_pos;
      ta_id_high      <= hx_lookup_id[15:7];
-@@ -175,7 +196,19 @@ module slot_check (
+@@ -175,7 +197,19 @@ module slot_check (
      end
    end
  
@@ -558,10 +590,10 @@ index cf34265..28ae5b4 100644
 +  logic td_record_enable;
 +  logic td_record_clk;
 +
-+  assign td_record_enable = ta_valid | ~rst_sync_n;
++  assign td_record_enable = (stage_advance & ta_valid) | ~rst_sync_n;
 +
 +  clock_gate u_td_record_gate (
-+    .clk         (clk_td),
++    .clk         (clk),
 +    .enable      (td_record_enable),
 +    .test_enable (scan_enable),
 +    .gclk        (td_record_clk)
@@ -571,7 +603,7 @@ index cf34265..28ae5b4 100644
      td_seq          <= ta_seq;
      td_pos          <= ta_pos;
      td_id_high      <= ta_id_high;
-@@ -218,7 +251,19 @@ module slot_check (
+@@ -218,7 +252,19 @@ module slot_check (
      end
    end
  
@@ -579,10 +611,10 @@ index cf34265..28ae5b4 100644
 +  logic ck_record_enable;
 +  logic ck_record_clk;
 +
-+  assign ck_record_enable = td_valid | ~rst_sync_n;
++  assign ck_record_enable = (stage_advance & td_valid) | ~rst_sync_n;
 +
 +  clock_gate u_ck_record_gate (
-+    .clk         (clk_ck),
++    .clk         (clk),
 +    .enable      (ck_record_enable),
 +    .test_enable (scan_enable),
 +    .gclk        (ck_record_clk)
@@ -592,7 +624,7 @@ index cf34265..28ae5b4 100644
      ck_seq          <= td_seq;
      ck_pos          <= td_pos;
      ck_id_high      <= td_id_high;
-@@ -248,7 +293,7 @@ module slot_check (
+@@ -248,7 +294,7 @@ module slot_check (
    logic [7:0]  entry_prefix_allowed;
    logic        entry_rid7_tag;
  
@@ -601,7 +633,7 @@ index cf34265..28ae5b4 100644
      entry_valid             <= replica_rdata[0];
      entry_source_check      <= replica_rdata[1];
      entry_translation_block <= replica_rdata[2];
-@@ -338,7 +383,19 @@ module slot_check (
+@@ -338,7 +384,19 @@ module slot_check (
      end
    end
  
@@ -609,10 +641,10 @@ index cf34265..28ae5b4 100644
 +  logic verdict_record_enable;
 +  logic verdict_record_clk;
 +
-+  assign verdict_record_enable = ck_valid | ~rst_sync_n;
++  assign verdict_record_enable = (stage_advance & ck_valid) | ~rst_sync_n;
 +
 +  clock_gate u_verdict_record_gate (
-+    .clk         (clk_km),
++    .clk         (clk),
 +    .enable      (verdict_record_enable),
 +    .test_enable (scan_enable),
 +    .gclk        (verdict_record_clk)
@@ -622,7 +654,7 @@ index cf34265..28ae5b4 100644
      verdict_seq        <= ck_seq;
      verdict_pos_mask   <= 16'd1 << ck_pos;
      verdict_reason     <= reason;
-@@ -349,6 +406,35 @@ module slot_check (
+@@ -349,6 +407,35 @@ module slot_check (
      verdict_has_prefix <= ck_has_prefix;
    end
  
@@ -659,11 +691,14 @@ index cf34265..28ae5b4 100644
  
  endmodule
 diff --git a/rtl/table_port.sv b/rtl/table_port.sv
-index 601f108..aff31e7 100644
+index 601f108..dc81865 100644
 --- a/rtl/table_port.sv
 +++ b/rtl/table_port.sv
-@@ -9,6 +9,8 @@ module table_port #(
+@@ -7,8 +7,11 @@ module table_port #(
+   parameter int HEADER_SLOTS = 4
+ ) (
    input  logic                    clk,
++  input  logic                    root_clk,
    input  logic                    clk_ta,
    input  logic                    rst_core_n,
 +  input  logic                    rst_sync_n,
@@ -671,7 +706,7 @@ index 601f108..aff31e7 100644
    input  logic                    table_valid,
    input  logic [6:0]              table_index,
    input  logic [63:0]             table_data,
-@@ -153,10 +155,30 @@ module table_port #(
+@@ -153,10 +156,30 @@ module table_port #(
    // is taken on every TA edge and never waits for the slot valid bits.
    logic [63:0] write_data;
  
@@ -680,10 +715,10 @@ index 601f108..aff31e7 100644
 +  logic write_enable;
 +  logic write_clk;
 +
-+  assign write_enable = insert_write | ~rst_sync_n;
++  assign write_enable = (stage_advance & insert_write) | ~rst_sync_n;
 +
 +  clock_gate u_write_gate (
-+    .clk         (clk_ta),
++    .clk         (root_clk),
 +    .enable      (write_enable),
 +    .test_enable (scan_enable),
 +    .gclk        (write_clk)
@@ -924,18 +959,20 @@ index 944d07e..8e4c333 100644
    assign rdata       = rdata_reg;
    assign table_index = entry_index;
 diff --git a/rtl/violation_counters.sv b/rtl/violation_counters.sv
-index 2a477e5..2d1dcf0 100644
+index 2a477e5..c6937e0 100644
 --- a/rtl/violation_counters.sv
 +++ b/rtl/violation_counters.sv
-@@ -7,6 +7,7 @@ module violation_counters (
+@@ -6,7 +6,9 @@
+ module violation_counters (
    input  logic            clk,
    input  logic            log_clk,
++  input  logic            log_open,
    input  logic            core_rst_n,
 +  input  logic            scan_enable,
  
    input  logic [3:0][5:0] event_valid,
    input  logic [3:0][5:0] event_lost,
-@@ -78,6 +79,10 @@ module violation_counters (
+@@ -78,6 +80,10 @@ module violation_counters (
    logic [3:0][32:0] lost_total;
    logic [3:0]       violation_clear;
    logic [3:0]       lost_clear;
@@ -946,23 +983,24 @@ index 2a477e5..2d1dcf0 100644
  
    for (genvar port = 0; port < 4; port++) begin : gen_count
      assign violation_total[port] = {1'b0, violation_count[port]} + {30'd0, violation_increment[port]};
-@@ -85,11 +90,28 @@ module violation_counters (
+@@ -85,11 +91,29 @@ module violation_counters (
      assign violation_clear[port] = clear & ~select_lost & (select_port == 2'(port));
      assign lost_clear[port]      = clear & select_lost & (select_port == 2'(port));
  
-+    // A counter without an increment or a clear holds, saturated or not
-+    assign violation_clock_enable[port] = ~core_rst_n | violation_clear[port] | (|violation_increment[port]);
-+    assign lost_clock_enable[port]      = ~core_rst_n | lost_clear[port] | (|lost_increment[port]);
++    // A counter without an increment or a clear holds, saturated or not.
++    // The gates take the free clock with the log gate's enable in their own.
++    assign violation_clock_enable[port] = (log_open & (violation_clear[port] | (|violation_increment[port]))) | ~core_rst_n;
++    assign lost_clock_enable[port]      = (log_open & (lost_clear[port] | (|lost_increment[port]))) | ~core_rst_n;
 +
 +    clock_gate u_violation_gate (
-+      .clk         (log_clk),
++      .clk         (clk),
 +      .enable      (violation_clock_enable[port]),
 +      .test_enable (scan_enable),
 +      .gclk        (violation_clk[port])
 +    );
 +
 +    clock_gate u_lost_gate (
-+      .clk         (log_clk),
++      .clk         (clk),
 +      .enable      (lost_clock_enable[port]),
 +      .test_enable (scan_enable),
 +      .gclk        (lost_clk[port])
@@ -977,7 +1015,7 @@ index 2a477e5..2d1dcf0 100644
        end else begin
          if (violation_clear[port]) begin
            violation_count[port] <= {29'd0, violation_increment[port]};
-@@ -98,7 +120,13 @@ module violation_counters (
+@@ -98,7 +122,13 @@ module violation_counters (
          end else begin
            violation_count[port] <= violation_total[port][31:0];
          end
@@ -991,7 +1029,7 @@ index 2a477e5..2d1dcf0 100644
          if (lost_clear[port]) begin
            lost_count[port] <= {29'd0, lost_increment[port]};
          end else if (lost_total[port][32]) begin
-@@ -108,6 +136,20 @@ module violation_counters (
+@@ -108,6 +138,20 @@ module violation_counters (
          end
        end
      end
