@@ -83,6 +83,23 @@ floorplan-check-rejects:
 	grep -q '^floorplan check acs_port: FAIL' $(FLOORPLAN_BAD_DIR)/floorplan_check.log
 	@echo "floorplan check rejects $(FLOORPLAN_BAD) as expected"
 
+# The check must also reject the placed partition with the test enable of
+# one stage gate taken off the scan enable tree, and name that gate.
+FLOORPLAN_GATE_DIR := $(BUILD)/checks/loose_test_enable
+FLOORPLAN_GATE     := u_clocking.u_gate_ta.u_icg
+
+.PHONY: floorplan-check-gate-rejects
+floorplan-check-gate-rejects: $(PORT_DIR)/place/$(PORT).odb
+	rm -rf $(FLOORPLAN_GATE_DIR) && mkdir -p $(FLOORPLAN_GATE_DIR)
+	sed 's/ ( $(FLOORPLAN_GATE) SE )//' $(PORT_DIR)/place/$(PORT).def > $(FLOORPLAN_GATE_DIR)/$(PORT).def
+	! cmp -s $(PORT_DIR)/place/$(PORT).def $(FLOORPLAN_GATE_DIR)/$(PORT).def
+	if ( $(call layout,flow/checks/floorplan_check.tcl,$(FLOORPLAN_GATE_DIR)/floorplan_check.log,$(PORT_ENV) CHECK_DEF=$(FLOORPLAN_GATE_DIR)/$(PORT).def) ) > /dev/null; then \
+	  echo "floorplan check passed a loose test enable"; exit 1; \
+	fi
+	grep -q '$(FLOORPLAN_GATE): test enable is not on scan_enable' $(FLOORPLAN_GATE_DIR)/floorplan_check.log
+	grep -q '^FAIL clock_gates: 1 faults' $(FLOORPLAN_GATE_DIR)/floorplan_check.log
+	@echo "floorplan check rejects the loose test enable of $(FLOORPLAN_GATE) as expected"
+
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------

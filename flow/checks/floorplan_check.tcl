@@ -449,6 +449,57 @@ if {[llength $faults] > 20} {
 verdict scan_chains $faults "[expr {[llength $chains] / 2}] chains, $scan_flops flops here ([join $summary /])"
 
 # =============================================================================
+# Clock gates
+# =============================================================================
+
+# Port that drives a pin through repeaters, or "" for any other source or an
+# inverted one
+proc repeated_port {iterm} {
+  set inverted 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [expr {$inverted ? "" : [$bterm getName]}]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![is_repeater $driver]} {
+      return ""
+    }
+    if {[string match *INV* [[$driver getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set next "NULL"
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal]} {
+        set next [$term getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# A gate whose test enable is not scan_enable passes no shift edge while
+# its functional enable, driven by shifting flops, is low.
+set faults {}
+set gates 0
+foreach inst [[block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  if {[repeated_port [$inst findITerm SE]] ne "scan_enable"} {
+    lappend faults "[$inst getName]: test enable is not on scan_enable"
+  }
+}
+verdict clock_gates $faults "$gates gates, each with its test enable on scan_enable"
+
+# =============================================================================
 # Routing layers
 # =============================================================================
 
