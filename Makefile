@@ -198,6 +198,11 @@ ci-flow: check equivalence
 
 STATION     := acs_station
 STATION_DIR := $(BUILD)/$(STATION)
+# A revision laid out anew (GRADE=d0) takes the top's sources from its own
+# design file.
+ifeq ($(GRADE),d0)
+STATION_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(STATION_DESIGN)"))["files"]))')
+endif
 STATION_RTL ?= $(sort $(wildcard rtl/*.sv))
 STATION_SDC ?= constraints/acs_station.sdc
 
@@ -232,6 +237,7 @@ include flow/b0/b0.mk
 include flow/grade.mk
 include flow/c0/c0.mk
 include flow/c1/c1.mk
+include flow/d0/d0.mk flow/d0/activity.mk flow/checks/pins/pins.mk
 
 # =============================================================================
 # Continuous integration
@@ -260,7 +266,8 @@ ci-early: $(PORT_DIR)/place/$(PORT).odb $(STATION_NETLIST) $(PORT_VIEWS)
 ci:
 	$(MAKE) ci-checks PORT_VIEW_STAGE=place
 
-ci-checks: ci-signoff ci-flow ci-early floorplan-check floorplan-check-station floorplan-check-rejects
+ci-checks: ci-signoff ci-flow ci-early floorplan-check floorplan-check-station floorplan-check-rejects \
+           floorplan-check-gate-rejects
 
 # =============================================================================
 # GDS

@@ -59,7 +59,8 @@ switch -- $revision {
 
 # The speed grade is named like the revision, in GRADE, and is the A0 clock
 # of 1.0625 GHz unless named. The grade g1125 runs the core clock at
-# 1.125 GHz and is signed off at the B0 revision's figures.
+# 1.125 GHz and is signed off at the B0 revision's figures. Revision D0,
+# a layout of its own like the grade, keeps the A0 clock.
 
 if {[info exists ::GRADE]} {
   set grade $::GRADE
@@ -72,6 +73,10 @@ if {[info exists ::GRADE]} {
 switch -- $grade {
   A0 {
     set core_period 941.0
+  }
+  d0 {
+    set core_period 941.0
+    set ingress_input_hold_grade -6
   }
   g1125 {
     set core_period 888.0
@@ -160,7 +165,7 @@ if {$timing_mode eq "func"} {
   set ingress_budget 420
   set egress_budget  510
   set drop_budget    460
-  if {$grade eq "A0"} {
+  if {$grade in {A0 d0}} {
     set north_input_budget  700
     set north_output_budget 750
   } else {
@@ -184,10 +189,10 @@ set test_budget [expr {0.3 * $clock_period}]
 # 640 ps before scan_in and 660 ps after scan_out, which leaves the
 # partition 220 and 200 ps. scan_enable and test_mode keep 30 %, since the
 # flow times scan_enable into every scan flop and clock gate. A0 keeps 30 %
-# inside and out, which its period leaves room for.
+# inside and out, which its period leaves room for, and so does D0.
 set test_input_budget  $test_budget
 set test_output_budget $test_budget
-if {$timing_mode eq "func" && $grade ne "A0"} {
+if {$timing_mode eq "func" && $grade ni {A0 d0}} {
   set test_input_budget  $test_input_budget_grade
   set test_output_budget $test_output_budget_grade
 }
@@ -207,7 +212,8 @@ if {$timing_mode eq "func" && $grade ne "A0"} {
 # ingress bit has a path of its own with 440 ps inside, where the top's
 # hold delay costs no setup, while the 20 ps margin on them cost the
 # partition 157 um2 of hold buffers and left it over 48 % of its core at
-# the grade (r19).
+# the grade (r19). D0, laid out anew at the A0 clock, takes the grade's
+# 6 ps on the ingress inputs for the same reason.
 set egress_input_hold -20
 if {$grade eq "A0"} {
   set ingress_input_hold -20

@@ -59,7 +59,8 @@ switch -- $revision {
 
 # The speed grade is named like the revision, in GRADE, and is the A0 clock
 # of 1.0625 GHz unless named. The grade g1125 runs the core clock at
-# 1.125 GHz and is signed off at the B0 revision's figures. The port budgets
+# 1.125 GHz and is signed off at the B0 revision's figures. Revision D0,
+# a layout of its own like the grade, keeps the A0 clock. The port budgets
 # stay in picoseconds at every grade, as the neighbors' delays do not shrink
 # with this block's clock.
 
@@ -72,7 +73,8 @@ if {[info exists ::GRADE]} {
 }
 
 switch -- $grade {
-  A0 {
+  A0 -
+  d0 {
     set grade_period 941.0
   }
   g1125 {

@@ -1155,3 +1155,133 @@ slot with the egress high, and the egress held at every port) completes
 within 8 APB cycles. The derivation of Section 16.2 gives 1.000 ns: three
 APB cycles (30 ns) remain for the core domain, and the acknowledge is set
 at most 30 core cycles after the APB edge that sets the request.
+
+
+18 Revision D0
+==============
+
+Under traffic the stage gates of HX to ER open on every advancing cycle, so
+the root and stage gates of Section 9.2 save power only at idle. Revision D0
+clocks register groups that keep their value for many cycles of full load
+through gates of their own, and is laid out anew at both levels from its
+netlists. Its function is C1's. STATUS bits 15:8 read 8'hD0, and ID and
+every other register, field, access rule and outcome stay as in C1. A0, B0,
+g1125, C0 and C1 stay as released.
+
+18.1 Full Load
+--------------
+
+Full load is the traffic window of the bench's ``workload`` run, from its
+``traffic_start_ns`` to its ``traffic_end_ns`` figure, at the A0 period and
+the typical corner. The whole run also holds reset, the table clear, the
+programming of every port and the drain, so its mean is not full-load
+power. The standard-cell power of a level is sign-off's ``power_mw`` less
+its ``macro_power_mw``. In that window D0's is at most 90 % of C1's at each
+level, the partition against C0's partition layout and the top against
+C1's top, each measured by sign-off with the same window and workload.
+
+18.2 Record Gates
+-----------------
+
+Each new gate is a ``clock_gate`` wrapper instance with ``scan_enable`` on
+its test enable. Its enable is the group's load condition, ORed with the
+reset synchronizer's output (``~rst_sync_n`` in a partition,
+``~core_rst_n`` at the top), so that every register still sees edges while
+the core is in reset. Every enable term comes from a register. In a
+partition the gates take the root clock, and the load condition of a group
+that its stage gate clocked in C1 includes the stage advance, so that a
+record gate passes exactly the stage gate's edges at which its group
+loads and the gated registers lie no deeper in the tree than the stage
+gate's. The first registers behind the partition's ``table_valid`` and
+``table_data`` and the top's ``log_valid``, ``log_data`` and event inputs
+stay on their clocks, since those inputs arrive late in the cycle.
+
+The partition's gates are listed in the following table. The stage advance
+is ANDed into every load condition but that of ``u_beat_gate``.
+
+============================  ========  ====================================  ======
+Gate (instance)               C1 clock  Load condition                        Flops
+============================  ========  ====================================  ======
+``u_ta_record_gate``          clk_ta    the slot's HX valid                   218
+``u_td_record_gate``          clk_td    ``ta_valid``                          221
+``u_ck_record_gate``          clk_ck    ``td_valid``                          277
+``u_verdict_record_gate``     clk_km    ``ck_valid``                          216
+``u_pending_gate``            clk_c1    the held drops' next valid            504
+``u_notice_gate``             clk_c1    a current drop or a held base         486
+``u_c2_notice_gate``          clk_c2    any ``c1_lane_valid``                 486
+``u_er_notice_gate``          clk_er    any ``c2_lane_valid``                 312
+``u_beat_gate``               root_clk  ``c2_lane_valid[0]`` or first beat    200
+``u_write_gate``              clk_ta    ``insert_write``                      64
+============================  ========  ====================================  ======
+
+The first four stand in each slot's ``slot_check``, so a partition has 22
+new gates. ``u_beat_gate`` loads its registers on a superset of C1's loads
+and keeps C1's values (the stage advance is not in its enable). ``ta_addr``, ``ta_we``, ``ta_valid``, ``td_index`` and the other
+valid bits stay on the stage clocks, because the table clear and every
+table write drive the replica's address from them while every slot is
+empty.
+
+The top's gates are listed in the following table. Each loads exactly the
+values that C1 loads, because its enable covers every cycle in which a
+register of its group can change.
+
+=================================  ========  ============================================  ======
+Gate (instance)                    Clock in  Enable, ORed with ~core_rst_n                 Flops
+=================================  ========  ============================================  ======
+``u_table.u_entry_gate``           clk       table clear, or a request                     78
+``u_table.u_staging_gate``         clk       a request to write the first word             128
+``u_table.u_rdata_gate``           clk       staging write, write wait done, read data     32
+``u_bridge.u_request_gate``        clk       a new APB request accepted                    45
+``u_bridge.u_response_gate``       clk       the access done while busy                    32
+``u_registers.u_access_gate``      clk       an access start                               41
+``u_log.u_access_gate``            log_clk   a free or read request, or a read wait        51
+``gen_count[p].u_violation_gate``  log_clk   a clear of the count or an increment          32
+``gen_count[p].u_lost_gate``       log_clk   a clear of the count or an increment          32
+=================================  ========  ============================================  ======
+
+18.3 Registers That Keep a Stale Value
+--------------------------------------
+
+In the partition, a group that a gate closes while C1 would load it keeps
+its old value. The following table lists each such group, every reader and
+the reason that no reader uses the old value. The valid bit that qualifies
+each group is loaded at the same edge as the group and from the signal that
+opens its gate, and the RTL asserts at every edge of the ungated clock that
+the valid is never set while the gate is closed. The top's gates keep C1's
+values.
+
+==========================  =======================================  ==================================================
+Group                       Readers                                  Why none reads a stale value
+==========================  =======================================  ==================================================
+TA record of a slot         type decode into the TD record           the TD record loads only with ``ta_valid``
+TD record of a slot         the CK record                            the CK record loads only with ``td_valid``
+CK record and read-data     the checks, then ``verdict_drop``,       each is ANDed with ``ck_valid`` or loads only
+register of a slot          ``verdict_current`` and the verdict      with it
+                            record
+Verdict record of a slot    KM's merges and ``later_seq``            every use is under ``verdict_drop``, which is 0
+                                                                     unless the record was loaded with it
+KM held drops               the merges' bases and ``later_seq``      read only under a nonzero base count or the
+                                                                     pending flags, set only when they were loaded
+KM notice lanes and record  the C2 copy                              loaded only with a lane valid
+C2 notice lanes and record  ``drop_notice``, ``event_reason`` and    loaded only with a lane valid, and a beat is
+                            the log beats                            sent only under ``c2_lane_valid[0]``
+``drop_notice``,            the crossbar and the top                 fields are undefined while their valids are 0
+``event_reason``                                                     (interface, Section 2)
+``write_data`` (TA)         the replicas' write-data pins            a replica writes only under ``ta_we``, which is
+                                                                     loaded with ``insert_write``
+==========================  =======================================  ==================================================
+
+18.4 Layout
+-----------
+
+Both levels are laid out from the D0 netlists with the A0 floorplan,
+outline, macro places, pins and power grid, at the A0 period with B0's
+10 ps of hold uncertainty and 110 ps of data transition from the first
+run, as the speed grade was. The partition's ingress inputs allow 6 ps of
+data ahead of the mean clock for hold, as at the grade (Section 15), in
+place of A0's 20 ps. With ideal clocks at placement each new gate's clock
+pin would arrive with its registers', so the gate's lead over them, taken as
+40 ps, is set as an earlier clock at its pin, and the enables are judged
+again after the tree with propagated clocks. The top takes the grade's
+clock reference and record-buffer branch rules. Spares at 1 % of each
+level's logic cells are placed as in C0 (Section 16.3).

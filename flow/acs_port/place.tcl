@@ -40,6 +40,7 @@ global_connect
 # Placement
 # =============================================================================
 
+grade_step place_timing
 global_placement -timing_driven -density $place_density
 
 # Port buffers and repair

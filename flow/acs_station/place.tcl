@@ -81,6 +81,7 @@ global_connect
 # Placement
 # =============================================================================
 
+grade_step place_timing
 global_placement -timing_driven -density $place_density
 
 # Every west and east bus port gets its own buffer next to its die pin, in

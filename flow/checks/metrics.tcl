@@ -125,6 +125,12 @@ verdict hold_buffers [expr {$cell_area > 0 && $hold_share < $hold_limit}] \
   [format "%.2f %% of the cell area (%d buffers, %.1f of %.1f um2)" $hold_share $hold_count $hold_area $cell_area] \
   [format "under %.0f %%" $hold_limit]
 
+# A revision's own goal on the count, from its setup
+if {[info exists hold_count_limit]} {
+  verdict hold_buffer_count [expr {$hold_count <= $hold_count_limit}] [format "%d buffers" $hold_count] \
+    [format "at most %d" $hold_count_limit]
+}
+
 # =============================================================================
 # Channels
 # =============================================================================

@@ -1,0 +1,6 @@
+# =============================================================================
+# eco_repair.tcl
+# Repair for the B0 figures, as at the speed grade
+# =============================================================================
+
+source flow/g1125/acs_station/eco_repair.tcl
