@@ -250,7 +250,7 @@ include flow/d0/d0.mk flow/d0/activity.mk flow/checks/pins/pins.mk
 
 # The mutant draws repeat every testbench run many times, so each level's
 # sign-off run gets six cores and the two run beside the layout flow.
-ci-signoff: ci-signoff-port ci-signoff-station ci-signoff-c0 ci-signoff-c1
+ci-signoff: ci-signoff-port ci-signoff-station ci-signoff-c0 ci-signoff-c1 ci-signoff-d0
 
 ci-signoff-port:
 	signoff run signoff/$(PORT).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci-$(PORT)-bench

@@ -107,3 +107,13 @@ revision-d0:
 	  echo "revision D0: $$(( ($$(date +%s) - start) / 60 )) min"; \
 	  if [ -n "$$failed" ]; then echo "revision D0 steps failed:$$failed"; exit 1; fi; \
 	  echo "revision D0 steps passed"
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+# D0's bench, mutants and coverage run beside the others.
+.PHONY: ci-signoff-d0
+ci-signoff-d0: d0-sources
+	signoff run signoff/$(STATION)_d0.toml --only lock,design,bench,mutants,coverage -j 6 \
+	  --out $(BUILD)/signoff/ci-$(STATION)-d0-bench
