@@ -136,6 +136,7 @@ scan-shift-rejects: $(SIM_CELLS) $(SIM_PORT_NETLIST)
 
 RESET_X_DIR    := $(SIM_DIR)/reset_x
 RESET_X_TB     := flow/checks/reset_x/reset_x_tb.sv
+RESET_X_GATES  := flow/checks/reset_x/gate_monitor.sv
 ICG_MODEL      := model/icg_cell.sv
 ifndef STATION_RTL_FILES
 STATION_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(STATION_DESIGN)"))["files"]))')
@@ -147,8 +148,10 @@ RESET_X_CYCLES  ?= 2
 RESET_X_PLUSARGS = +reset_cycles=$(RESET_X_CYCLES) +apb_reset_cycles=$(RESET_X_CYCLES)
 
 # Each run writes the verdict lines of the testbench as its report. A run
-# without the summary line has crashed and fails.
-# $(call reset_x,LABEL,DIR,FILES,SIMULATE)
+# without the summary line has crashed and fails, and so does a run without
+# the summary of each extra check that it names (gates for the clock gate
+# monitor).
+# $(call reset_x,LABEL,DIR,FILES,SIMULATE,CHECKS)
 reset_x = rm -rf $(2) && mkdir -p $(2) && \
   printf '%s\n' $(3) $(RESET_X_TB) > $(2)/files.f && start=$$(date +%s) && status=0 && \
   { $(call $(4),$(2)/files.f,reset_x_tb,$(2)/simulation.log,,$(RESET_X_PLUSARGS) +label=$(1)) || status=$$?; } && \
@@ -156,29 +159,35 @@ reset_x = rm -rf $(2) && mkdir -p $(2) && \
   { grep -E '^(PASS|FAIL) reset-x |^reset-x ' $(2)/simulation.log || true; \
     grep -q '^reset-x $(1): ' $(2)/simulation.log || \
       echo "FAIL reset-x $(1): no verdict, the simulator exited with status $$status"; \
+    $(foreach check,$(5),grep -Eq '^(PASS|FAIL) reset-x $(check): ' $(2)/simulation.log || \
+      echo "FAIL reset-x $(check): no summary, the simulator exited with status $$status";) \
     echo "simulation: $$seconds s, exit status $$status"; } > $(2)/report.txt && \
-  cat $(2)/report.txt && [ $$status -eq 0 ] && grep -q '^reset-x $(1): PASS' $(2)/report.txt
+  cat $(2)/report.txt && [ $$status -eq 0 ] && grep -q '^reset-x $(1): PASS' $(2)/report.txt \
+  $(foreach check,$(5),&& grep -q '^PASS reset-x $(check): ' $(2)/report.txt)
 
 # The partition netlist replaces u_port0 under its own module name, and the
 # kit's clock gate model then serves the RTL's clock gates as well.
-RESET_X_MIXED := $(RESET_X_DIR)/mixed
+RESET_X_MIXED   := $(RESET_X_DIR)/mixed
+RESET_X_STATION := $(filter %/$(STATION).sv,$(STATION_RTL_FILES))
 
 $(RESET_X_MIXED)/acs_port_netlist.v: $(SIM_PORT_NETLIST)
 	@mkdir -p $(dir $@)
 	sed 's/^module $(PORT) (/module acs_port_netlist (/' $< > $@
 	@grep -q '^module acs_port_netlist (' $@
 
-$(RESET_X_MIXED)/$(STATION).sv: rtl/$(STATION).sv
+$(RESET_X_MIXED)/$(STATION).sv: $(RESET_X_STATION)
 	@mkdir -p $(dir $@)
 	sed 's/^  $(PORT) u_port0 (/  acs_port_netlist u_port0 (/' $< > $@
 	@grep -q '^  acs_port_netlist u_port0 (' $@
 
-.PHONY: reset-x reset-x-rejects
+.PHONY: reset-x reset-x-rejects reset-x-gates-rejects
 
+# The clock gate monitor runs with the RTL only. In the netlist u_port0's
+# gates are the kit's cells, with no clock_gate instance to bind to.
 reset-x: $(SIM_CELLS) $(RESET_X_MIXED)/acs_port_netlist.v $(RESET_X_MIXED)/$(STATION).sv
 	@status=0; \
-	  ( $(call reset_x,rtl,$(RESET_X_DIR)/rtl,$(STATION_RTL_FILES) $(SRAM_MODELS) $(ICG_MODEL),simulate) ) \
-	    || status=1; \
+	  ( $(call reset_x,rtl,$(RESET_X_DIR)/rtl, \
+	      $(STATION_RTL_FILES) $(SRAM_MODELS) $(ICG_MODEL) $(RESET_X_GATES),simulate,gates) ) || status=1; \
 	  ( $(call reset_x,u_port0_netlist,$(RESET_X_DIR)/u_port0_netlist, \
 	      $(filter-out %/$(STATION).sv,$(STATION_RTL_FILES)) $(SRAM_MODELS) $(SIM_CELLS) \
 	      $(RESET_X_MIXED)/acs_port_netlist.v $(RESET_X_MIXED)/$(STATION).sv,simulate_gates) ) || status=1; \
@@ -209,3 +218,46 @@ reset-x-rejects:
 	else \
 	  echo "FAIL reset-x-rejects: the check failed, but not on egress0_valid" | tee $(RESET_X_BAD_DIR)/report.txt; exit 1; \
 	fi
+
+# A copy of D0's RTL whose TA record gate loses the reset term of its enable
+# must fail the gate check on that gate alone. The A0 RTL has no record
+# gates, so the copy is always made from D0's sources, which make d0-sources
+# writes.
+RESET_X_GATES_BAD_DIR    := $(SIM_DIR)/reset_x_gates_rejects
+RESET_X_GATES_BAD_FILE   := slot_check.sv
+RESET_X_GATES_BAD_ENABLE := ta_record_enable
+RESET_X_GATES_BAD_GATE   := u_ta_record_gate
+RESET_X_D0_FILES          = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D0_STATION_DESIGN)"))["files"]))')
+
+reset-x-gates-rejects:
+	@files="$(RESET_X_D0_FILES)"; missing="$(filter-out $(wildcard $(RESET_X_D0_FILES)),$(RESET_X_D0_FILES))"; \
+	  if [ -z "$$files" ] || [ -n "$$missing" ]; then \
+	    echo "FAIL reset-x-gates-rejects: D0 sources missing ($${missing:-$(D0_STATION_DESIGN)}), run make d0-sources"; \
+	    exit 1; \
+	  fi
+	@rm -rf $(RESET_X_GATES_BAD_DIR) && mkdir -p $(RESET_X_GATES_BAD_DIR)/rtl
+	cp $(RESET_X_D0_FILES) $(RESET_X_GATES_BAD_DIR)/rtl/
+	sed -i 's/^\(  assign $(RESET_X_GATES_BAD_ENABLE) = .*\) | ~rst_sync_n;$$/\1;/' \
+	  $(RESET_X_GATES_BAD_DIR)/rtl/$(RESET_X_GATES_BAD_FILE)
+	@if grep -q '^  assign $(RESET_X_GATES_BAD_ENABLE) = .*rst_sync_n' $(RESET_X_GATES_BAD_DIR)/rtl/$(RESET_X_GATES_BAD_FILE) || \
+	    ! grep -q '^  assign $(RESET_X_GATES_BAD_ENABLE) = ' $(RESET_X_GATES_BAD_DIR)/rtl/$(RESET_X_GATES_BAD_FILE); then \
+	  echo "FAIL reset-x-gates-rejects: the reset term of $(RESET_X_GATES_BAD_ENABLE) was not removed"; exit 1; \
+	fi
+	@grep -n '^  assign $(RESET_X_GATES_BAD_ENABLE) = ' $(RESET_X_GATES_BAD_DIR)/rtl/$(RESET_X_GATES_BAD_FILE)
+	@if ( $(call reset_x,rtl,$(RESET_X_GATES_BAD_DIR)/run, \
+	      $(addprefix $(RESET_X_GATES_BAD_DIR)/rtl/,$(notdir $(RESET_X_D0_FILES))) $(SRAM_MODELS) $(ICG_MODEL) \
+	      $(RESET_X_GATES),simulate,gates) ) > $(RESET_X_GATES_BAD_DIR)/run.log 2>&1; then \
+	  cat $(RESET_X_GATES_BAD_DIR)/run.log; \
+	  echo "FAIL reset-x-gates-rejects: the check passed a $(RESET_X_GATES_BAD_GATE) closed in reset"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL) reset-x gate|^reset-x rtl:|^simulation:' $(RESET_X_GATES_BAD_DIR)/run/report.txt
+	@failed=$$(grep -c '^FAIL reset-x gate ' $(RESET_X_GATES_BAD_DIR)/run/report.txt || true); \
+	  named=$$(grep -c '^FAIL reset-x gate .*\.$(RESET_X_GATES_BAD_GATE): ' $(RESET_X_GATES_BAD_DIR)/run/report.txt || true); \
+	  if [ "$$named" -gt 0 ] && [ "$$named" = "$$failed" ] && \
+	     grep -q "^FAIL reset-x gates: $$named of " $(RESET_X_GATES_BAD_DIR)/run/report.txt; then \
+	    echo "PASS reset-x-gates-rejects: $$named $(RESET_X_GATES_BAD_GATE) instances fail alone without the reset term" \
+	      | tee $(RESET_X_GATES_BAD_DIR)/report.txt; \
+	  else \
+	    echo "FAIL reset-x-gates-rejects: expected $(RESET_X_GATES_BAD_GATE) alone to fail, $$named of $$failed failing gates are" \
+	      | tee $(RESET_X_GATES_BAD_DIR)/report.txt; exit 1; \
+	  fi
