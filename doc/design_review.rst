@@ -470,3 +470,98 @@ covers it.
        APB cycles, against the value of the specification's derivation.
      - ``make write-bound-margin``: 1.111 ns measured against 1.000 ns
        derived (runs/r24, r25)
+
+
+5 Revision D0 Findings
+======================
+
+The plan for revision D0, power recovery at full load as a new layout of
+the C1 design (Cascabel-ACS Station Specification, Section 18), was
+reviewed against the requirements, the D0 limits and the released project.
+Its findings are listed in the following table, each with the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - P1
+     - No C1 configuration sets a power window, so sign-off's ``power_mw``
+       averages the whole workload run of 10,835 cycles: reset, the table
+       clear, the programming of every port, about 3,000 cycles of traffic
+       and the drain. A gate that saves power while ports are programmed
+       could meet a 10 % goal on the whole run with no cut at full load.
+     - serious
+     - Full load is the bench's traffic window (``traffic_start_ns`` to
+       ``traffic_end_ns``). D0's configurations set sign-off's power window
+       to it, and C1's baseline is measured by sign-off's power check with
+       the same window on C1's layouts.
+     - The baseline runs with the window (runs/r26), D0's sign-off runs
+       with it (runs/r27), and the goals in D0's configurations
+   * - P2
+     - ``ta_addr`` takes the header's lookup index while HX is valid and
+       the insert index otherwise, and ``td_index`` copies it. A gate
+       enabled by slot valid would hold them through the 128 cycles of the
+       clear and every table write, which come with every slot empty, so
+       the clear writes one index 128 times and a write lands on the last
+       header's entry.
+     - serious
+     - ``ta_addr``, ``ta_we``, ``td_index`` and the valid bits stay on the
+       stage clocks, outside every record gate. The specification lists
+       each register that may keep a stale value with every reader, the
+       replicas' write-data pins included.
+     - The bench's clear, table-write and shadow checks on D0 (runs/r27);
+       the stale-register table of the specification (Section 18.3) and
+       its assertions
+   * - P3
+     - The scan step connects scan enable on swapped flops only, so the
+       test enable of a gate that synthesis inferred would follow a
+       functional enable driven by shifting flops, its registers would miss
+       shift edges, and equivalence, which holds ``scan_enable`` at 0,
+       would not see it.
+     - serious
+     - Every new gate is a ``clock_gate`` wrapper instance with
+       ``scan_enable`` on its test enable, and synthesis infers none.
+     - Scan shift of all 44 chains at D0 (own checks, runs/r27); the
+       floorplan check's clock-gate test, which fails on a gate whose test
+       enable is off ``scan_enable`` (``make
+       floorplan-check-gate-rejects``, in CI)
+   * - P4
+     - With ideal clocks at placement a gate's clock pin arrives with its
+       registers', so the lead that eats into the enable path shows only
+       after the tree. Enables out of HX would pass at placement and fail
+       after it.
+     - serious
+     - At placement every leaf gate's clock pin is modelled 40 ps ahead of
+       its registers, and the enables are judged again after the tree with
+       propagated clocks.
+     - The enable slack of every gate at placement and after the tree
+       (``place/reports/gate_enables.rpt``, ``cts/reports/gate_enables.rpt``,
+       runs/r27)
+   * - P5
+     - A counter or record behind a gate enabled only by its event gets no
+       edge while reset is held with no events, and leaves reset with an
+       old or random value.
+     - serious
+     - Every new gate's enable is its load condition ORed with the reset
+       synchronizer's output, as the stage gates' are.
+     - The reset check at D0 with every input idle, whose gate monitor
+       requires each gate to pass clock edges through reset; the bench's
+       core-reset run in mid-traffic (runs/r27)
+   * - P6
+     - ``table_valid`` arrives about 700 ps into the cycle. As a gate
+       enable it must also meet the gate's setup at its earlier clock, so
+       the path fails, and the rule that every partition port is
+       registered inside breaks. The top's record buffers gated by an
+       arriving ``log_valid`` meet the same case.
+     - serious
+     - The first registers behind ``table_valid``, ``table_data``,
+       ``log_valid``, ``log_data`` and the event inputs stay on their
+       clocks. Every new enable comes from registers.
+     - The partition's and the top's input paths and flat timing of the
+       station at D0 (own checks, runs/r27)

@@ -366,7 +366,7 @@ ID             31:0    32'h4143_5301
 INT_ENABLE     0       ``log_interrupt`` enable
 STATUS         0       core ready: core domain out of reset and the table clear done
 STATUS         1       log non-empty (LOG_COUNT not 0)
-STATUS         15:8    STEPPING, a constant: 8'hC1 in revision C1, 0 in every earlier one
+STATUS         15:8    STEPPING, a constant: 8'hC1 in C1, 8'hD0 in D0, 0 in every earlier one
 CTRL           7:0     ``idle_cycles`` of all four partitions, reset 32
 CTRL           8       log enable, reset 1
 LOG_HEAD       7:0     index of the oldest record
@@ -398,8 +398,8 @@ A write to TABLE p,i,0 only loads the low half into the staging register of
 port p. A write to TABLE p,i,1 commits ``{apb_pwdata, staged low half}`` as
 entry i of port p, with bits 63:61 forced to 0, to the shadow and to the
 partition. That transfer completes after the partition's ``table_ready``, so
-in A0, B0 and g1125 it waits out egress back-pressure. In revisions C0 and C1
-it completes within 8 ``apb_pclk`` cycles whatever ``egress_ready`` does
+in A0, B0 and g1125 it waits out egress back-pressure. In revisions C0, C1
+and D0 it completes within 8 ``apb_pclk`` cycles whatever ``egress_ready`` does
 (Section 6). The staging register holds data only, keeps
 its value after a commit, and is cleared by ``rst_n``. Reads of TABLE return
 the shadow, never the staging register. The entry layout is given in the
@@ -416,12 +416,14 @@ Layout                          STATUS[15:8]    TABLE p,i,1 write
 ==============================  ==============  ==================================================
 A0, B0, grade g1125, C0         8'h00           may wait for a held ``egress<p>_ready``
 C1                              8'hC1           completes within 8 ``apb_pclk`` cycles (Section 6)
+D0                              8'hD0           completes within 8 ``apb_pclk`` cycles (Section 6)
 ==============================  ==============  ==================================================
 
 A value of 0 does not tell C0 from the steppings before it, so software that
 reads 0 must assume that a table write to a port can wait for as long as its
 egress is held, and that every later access waits behind it. C0 behaves as
-C1 here, but cannot show it.
+C1 here, but cannot show it. D0 is C1 with lower power at full load, and
+every outcome of this document holds for it as for C1.
 
 The log holds up to 256 records, from LOG_HEAD to LOG_HEAD + LOG_COUNT - 1
 modulo 256. A read of LOG e,w outside that range returns undefined data.
@@ -506,10 +508,11 @@ address or resource, and states where the order is free.
      - The staging register has no index, so entry j receives the staged low
        half.
 
-In revisions C0 and C1 the outcomes of the following table replace those of
-the table above where both name the same requests. Every other row holds for
-C0 and C1 as stated. Revision C0 is described in the Station Specification,
-Section 16, and C1, which changes only STATUS bits 15:8, in Section 17.
+In revisions C0, C1 and D0 the outcomes of the following table replace
+those of the table above where both name the same requests. Every other row
+holds for C0, C1 and D0 as stated. Revision C0 is described in the Station
+Specification, Section 16, C1, which changes only STATUS bits 15:8, in
+Section 17, and D0, which has C1's function, in Section 18.
 
 .. list-table::
    :header-rows: 1
