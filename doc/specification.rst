@@ -1215,11 +1215,11 @@ Gate (instance)               C1 clock  Load condition                        Fl
 ============================  ========  ====================================  ======
 
 The first four stand in each slot's ``slot_check``, so a partition has 22
-new gates. ``u_beat_gate`` loads its registers on a superset of C1's loads
-and keeps C1's values (the stage advance is not in its enable). ``ta_addr``, ``ta_we``, ``ta_valid``, ``td_index`` and the other
-valid bits stay on the stage clocks, because the table clear and every
-table write drive the replica's address from them while every slot is
-empty.
+new gates. ``u_beat_gate`` loads its registers on a superset of C1's
+loads and keeps C1's values, so the stage advance is not in its enable.
+``ta_addr``, ``ta_we``, ``ta_valid``, ``td_index`` and the other valid bits
+stay on the stage clocks, because the table clear and every table write
+drive the replica's address from them while every slot is empty.
 
 The top's gates are listed in the following table. Each loads exactly the
 values that C1 loads, because its enable covers every cycle in which a
@@ -1283,5 +1283,6 @@ place of A0's 20 ps. With ideal clocks at placement each new gate's clock
 pin would arrive with its registers', so the gate's lead over them, taken as
 40 ps, is set as an earlier clock at its pin, and the enables are judged
 again after the tree with propagated clocks. The top takes the grade's
-clock reference and record-buffer branch rules. Spares at 1 % of each
-level's logic cells are placed as in C0 (Section 16.3).
+clock reference rule, and its record buffers stay where the tree builder
+puts them (runs/r27 gives the branch rules that were tried). Spares at 1 %
+of each level's logic cells are placed as in C0 (Section 16.3).

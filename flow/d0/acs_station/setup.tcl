@@ -3,8 +3,8 @@
 # D0 settings of the top
 # =============================================================================
 
-# The clock reference and record-buffer branch rules of the speed grade,
-# whose offsets were measured on the same floorplan
+# The clock reference rule of the speed grade, whose offsets were measured
+# on the same floorplan
 source flow/g1125/acs_station/setup.tcl
 
 # Expected delay from a leaf gate to its registers, two buffer levels
@@ -27,10 +27,3 @@ set spare_kinds {
 
 # Hold buffers, at most half of C1's top (1,005 in run r26)
 set hold_count_limit 502
-
-# Record-buffer registers, clocked this far ahead of the partitions' mean
-# at FF, within a tolerance, by moving their leaf drivers up the tree
-set record_pattern      {u_log.gen_buffer*}
-set record_lead_ps      15.0
-set record_tolerance_ps 3.0
-set record_rounds       4
