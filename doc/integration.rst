@@ -383,7 +383,7 @@ Open items of the grade:
   offset of five builds, which varied from 7 to 20 ps at FF, so a rebuilt
   tree may land the top's registers up to about 8 ps from the partitions'
   mean; flat timing and the hold-buffer check show the result.
-* The APB hazard of Section 14 holds at the grade too.
+* The APB hazard of Section 15 holds at the grade too.
 
 12 Revision C0
 ==============
@@ -391,7 +391,7 @@ Open items of the grade:
 Revision C0 makes a table write (TABLE word 1) complete within a fixed
 bound whatever the crossbar does with the port's egress. In A0, B0 and g1125
 the write waits for its port's stages to advance. C0 therefore closes the
-APB hazard that Section 14 lists, for C0 alone. C0 is a functional ECO on the routed B0
+APB hazard that Section 15 lists, for C0 alone. C0 is a functional ECO on the routed B0
 databases of both levels, signed off at the A0 clock with B0's figures
 (Cascabel-ACS Station Specification, Section 16), and ``make revision-c0``
 builds it with its hand-off package in ``build/handoff/c0``. Pins, pin
@@ -431,7 +431,7 @@ The patch, its registers and its spares are as follows.
 * Scan chains, clock tree buffers, macros, pins and outlines are those of
   B0, and at most 2 % of B0's cells moved at each level (runs/r21).
 
-Open items of C0 are listed in Section 14.
+Open items of C0 are listed in Section 15.
 
 13 Revision C1
 ==============
@@ -473,7 +473,32 @@ APB slave (``spare_and_052``, ``spare_mux_043``, ``spare_mux_051``,
 nets on M1 to M3 (runs/r23, r24). The spares left for later metal-only
 fixes are listed in runs/r24.
 
-14 Status
+14 Revision D0
+==============
+
+Revision D0 is the C1 design with clock gates on register groups that keep
+their value for many cycles under traffic, laid out anew at both levels
+(Cascabel-ACS Station Specification, Section 18). Its function, register
+map, access rules, crossings and outcomes are C1's, so Sections 1 to 9 and
+Sections 12 and 13 hold for it. STATUS bits 15:8 read 8'hD0, and software
+follows C1's rule for that value: a table write completes within 8
+``apb_pclk`` cycles for any ``egress<n>_ready``. ID stays 32'h4143_5301.
+
+The partition and the top keep C1's outline, pins, pin order and power
+grid, which an own check compares on the LEF views (``make d0-pins``), so
+the chip's floorplan and routing to the station do not change. The
+partition's timing views, LEF and GDS are new. ``make d0`` builds both
+levels in ``build/d0``, and ``make revision-d0`` the sign-off, the own
+checks and the hand-off package in ``build/d0/handoff/d0``.
+
+Full-load power is measured over the bench's traffic window. The
+partition's standard cells draw 39.75 mW there against C1's 47.27 mW
+(84.1 %), and the top's 6.99 mW against 7.47 mW (93.5 %), per runs/r27.
+A partition's ``drop_notice`` and ``event_reason`` outputs may keep an
+old value while their valids are 0 where C1 would show a new one, which
+the interface already allows (Cascabel-ACS Station Interface, Section 2).
+
+15 Status
 =========
 
 This section lists what is closed and open in each revision.
