@@ -18,14 +18,25 @@ proc leaf_gate_clock_pins {} {
 # With ideal clocks a gate's clock pin would arrive with its registers'. Its
 # lead over them, the delay of the branch that it drives, is modelled as an
 # earlier clock at the pin, so that placement and repair see the enable's
-# real time.
+# real time. The pins that the gate drives are set back to the ideal
+# arrival, since a latency set on the gate's pin also reaches them.
 proc model_gate_leads {lead_ps} {
   set pins [leaf_gate_clock_pins]
   if {![llength $pins]} {
     error "d0: no leaf clock gates found"
   }
   set_clock_latency -[expr {$lead_ps}] $pins
-  puts "d0: [llength $pins] leaf gates modelled $lead_ps ps ahead of their registers"
+  set below {}
+  foreach pin $pins {
+    set gate [[sta::sta_to_db_pin $pin] getInst]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend below [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set_clock_latency 0 $below
+  puts "d0: [llength $pins] leaf gates modelled $lead_ps ps ahead of their [llength $below] clock pins"
 }
 
 # Worst setup slack at each gate's enable, written as one row a gate
