@@ -434,9 +434,11 @@ foreach {chain domain} $chains {
     lappend summary $flops
   }
 }
+# Spare flops have every input tied and join a chain only when an ECO uses
+# them, so they are not counted.
 set scan_flops 0
 foreach inst $cells {
-  if {[is_scan_flop $inst]} {
+  if {[is_scan_flop $inst] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
     if {![dict exists $visited $inst]} {
       lappend faults "[$inst getName] is on no chain"
