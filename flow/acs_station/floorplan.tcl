@@ -207,6 +207,7 @@ for {set x $strap_m5_offset} {$x < $die_width} {set x [expr {$x + $strap_m5_pitc
 
 place_pins -hor_layers M4 -ver_layers $pin_layer_north -min_distance 4 -min_distance_in_tracks \
   -exclude left:* -exclude right:* -exclude bottom:* {*}$pin_keepout
+grade_step floorplan_pins
 
 save_stage floorplan
 report_design_area
