@@ -343,7 +343,7 @@ index 5aa71a1..c11c8a9 100644
  
  endmodule
 diff --git a/rtl/header_log.sv b/rtl/header_log.sv
-index 802b204..2df408d 100644
+index 802b204..79e636c 100644
 --- a/rtl/header_log.sv
 +++ b/rtl/header_log.sv
 @@ -6,6 +6,7 @@
@@ -369,7 +369,7 @@ index 802b204..2df408d 100644
          count    <= count - freed;
          nonempty <= (count != freed);
        end else if (grant) begin
-@@ -216,31 +215,79 @@ module header_log (
+@@ -216,31 +215,80 @@ module header_log (
    // Read port
    always_ff @(posedge log_clk) begin
      if (!core_rst_n) begin
@@ -447,10 +447,11 @@ index 802b204..2df408d 100644
      end
    end
  
-+  // Load enable check
-+  always_ff @(posedge log_clk) begin
++  // Load enable check, mid-cycle on the free clock, once every register and
++  // enable has settled for the next edge
++  always @(negedge clk) begin
 +    if (core_rst_n) begin
-+      assert (!(free_request || read_request || read_wait) || access_clock_enable)
++      assert (!(log_open && (free_request || read_request || read_wait)) || access_clock_enable)
 +        else $error("host access load with its clock gate closed");
 +    end
 +  end
@@ -959,7 +960,7 @@ index 944d07e..8e4c333 100644
    assign rdata       = rdata_reg;
    assign table_index = entry_index;
 diff --git a/rtl/violation_counters.sv b/rtl/violation_counters.sv
-index 2a477e5..c6937e0 100644
+index 2a477e5..d10315d 100644
 --- a/rtl/violation_counters.sv
 +++ b/rtl/violation_counters.sv
 @@ -6,7 +6,9 @@
@@ -1029,20 +1030,21 @@ index 2a477e5..c6937e0 100644
          if (lost_clear[port]) begin
            lost_count[port] <= {29'd0, lost_increment[port]};
          end else if (lost_total[port][32]) begin
-@@ -108,6 +138,20 @@ module violation_counters (
+@@ -108,6 +138,21 @@ module violation_counters (
          end
        end
      end
 +
-+    // Load enable checks
-+    always_ff @(posedge log_clk) begin
++    // Load enable checks, mid-cycle on the free clock, once every register
++    // and enable has settled for the next edge
++    always @(negedge clk) begin
 +      if (core_rst_n) begin
-+        assert (!(violation_clear[port] || violation_total[port][32]
-+                  || (violation_total[port][31:0] != violation_count[port]))
++        assert (!(log_open && (violation_clear[port] || violation_total[port][32]
++                  || (violation_total[port][31:0] != violation_count[port])))
 +                || violation_clock_enable[port])
 +          else $error("violation count %0d changes with its clock gate closed", port);
-+        assert (!(lost_clear[port] || lost_total[port][32]
-+                  || (lost_total[port][31:0] != lost_count[port]))
++        assert (!(log_open && (lost_clear[port] || lost_total[port][32]
++                  || (lost_total[port][31:0] != lost_count[port])))
 +                || lost_clock_enable[port])
 +          else $error("lost count %0d changes with its clock gate closed", port);
 +      end
