@@ -343,7 +343,7 @@ index 5aa71a1..c11c8a9 100644
  
  endmodule
 diff --git a/rtl/header_log.sv b/rtl/header_log.sv
-index 802b204..79e636c 100644
+index 802b204..8b2929b 100644
 --- a/rtl/header_log.sv
 +++ b/rtl/header_log.sv
 @@ -6,6 +6,7 @@
@@ -369,7 +369,7 @@ index 802b204..79e636c 100644
          count    <= count - freed;
          nonempty <= (count != freed);
        end else if (grant) begin
-@@ -216,31 +215,80 @@ module header_log (
+@@ -216,31 +215,82 @@ module header_log (
    // Read port
    always_ff @(posedge log_clk) begin
      if (!core_rst_n) begin
@@ -448,9 +448,11 @@ index 802b204..79e636c 100644
    end
  
 +  // Load enable check, mid-cycle on the free clock, once every register and
-+  // enable has settled for the next edge
++  // enable has settled for the next edge. Unknown operands, which a
++  // four-state run from unknown registers gives, are left to that run's own
++  // checks.
 +  always @(negedge clk) begin
-+    if (core_rst_n) begin
++    if (core_rst_n && !$isunknown({log_open, free_request, read_request, read_wait})) begin
 +      assert (!(log_open && (free_request || read_request || read_wait)) || access_clock_enable)
 +        else $error("host access load with its clock gate closed");
 +    end
@@ -960,7 +962,7 @@ index 944d07e..8e4c333 100644
    assign rdata       = rdata_reg;
    assign table_index = entry_index;
 diff --git a/rtl/violation_counters.sv b/rtl/violation_counters.sv
-index 2a477e5..d10315d 100644
+index 2a477e5..726c459 100644
 --- a/rtl/violation_counters.sv
 +++ b/rtl/violation_counters.sv
 @@ -6,7 +6,9 @@
@@ -1030,15 +1032,19 @@ index 2a477e5..d10315d 100644
          if (lost_clear[port]) begin
            lost_count[port] <= {29'd0, lost_increment[port]};
          end else if (lost_total[port][32]) begin
-@@ -108,6 +138,21 @@ module violation_counters (
+@@ -108,6 +138,25 @@ module violation_counters (
          end
        end
      end
 +
 +    // Load enable checks, mid-cycle on the free clock, once every register
-+    // and enable has settled for the next edge
++    // and enable has settled for the next edge. Unknown operands, which a
++    // four-state run from unknown registers gives, are left to that run's
++    // own checks.
 +    always @(negedge clk) begin
-+      if (core_rst_n) begin
++      if (core_rst_n && !$isunknown({log_open, violation_clear[port], lost_clear[port],
++                                     violation_increment[port], lost_increment[port],
++                                     violation_count[port], lost_count[port]})) begin
 +        assert (!(log_open && (violation_clear[port] || violation_total[port][32]
 +                  || (violation_total[port][31:0] != violation_count[port])))
 +                || violation_clock_enable[port])

@@ -8,7 +8,9 @@
 # one of the new gates, which would gate the SRAM's clock (the first D0
 # build clocked two shadows from the table read-data gate). Such a buffer is
 # driven again from above the leaf buffer of the nearest register that no
-# gate separates from the SRAM's clock net.
+# gate separates from the SRAM's clock net, on a branch that drives no
+# other SRAM's buffer (two more buffers on one branch slowed its edge to
+# 126 ps at SS).
 
 proc is_clock_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
@@ -51,6 +53,16 @@ proc gated_from {net root} {
   return 0
 }
 
+# Nets that already drive an SRAM clock buffer, which take no second one
+set sram_branches [dict create]
+foreach entry $sram_clocks {
+  set iterm [lindex $entry 0]
+  set buffer [[block] findInst "[string map {. _} [[$iterm getInst] getName]]_clock_buffer"]
+  if {$buffer ne "NULL"} {
+    dict set sram_branches [[[$buffer findITerm A] getNet] getName] 1
+  }
+}
+
 set sram_report {}
 foreach entry $sram_clocks {
   lassign $entry iterm root_net
@@ -68,6 +80,10 @@ foreach entry $sram_clocks {
   set best ""
   set best_distance 1e18
   foreach leaf_term [ungated_leaf_pins $root_net] {
+    set leaf_branch [[[[driver_of [$leaf_term getNet]] getInst] findITerm A] getNet]
+    if {[dict exists $sram_branches [$leaf_branch getName]]} {
+      continue
+    }
     lassign [[$leaf_term getInst] getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
@@ -81,6 +97,7 @@ foreach entry $sram_clocks {
   set branch [[[[driver_of $best] getInst] findITerm A] getNet]
   $input disconnect
   $input connect $branch
+  dict set sram_branches [$branch getName] 1
   lappend sram_report [format "%-28s %-8s %s" [$inst getName] moved [$branch getName]]
 }
 estimate_parasitics -placement
