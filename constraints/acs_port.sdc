@@ -77,6 +77,8 @@ switch -- $grade {
   d0 {
     set core_period 941.0
     set ingress_input_hold_grade -6
+    set test_input_budget_grade  640
+    set test_output_budget_grade 660
   }
   g1125 {
     set core_period 888.0
@@ -189,10 +191,12 @@ set test_budget [expr {0.3 * $clock_period}]
 # 640 ps before scan_in and 660 ps after scan_out, which leaves the
 # partition 220 and 200 ps. scan_enable and test_mode keep 30 %, since the
 # flow times scan_enable into every scan flop and clock gate. A0 keeps 30 %
-# inside and out, which its period leaves room for, and so does D0.
+# inside and out, which its period leaves room for. D0 takes the grade's
+# split, since its top missed the chain end of u_port0 by 30 ps at the A0
+# split with B0's transition limit (r27).
 set test_input_budget  $test_budget
 set test_output_budget $test_budget
-if {$timing_mode eq "func" && $grade ni {A0 d0}} {
+if {$timing_mode eq "func" && $grade ne "A0"} {
   set test_input_budget  $test_input_budget_grade
   set test_output_budget $test_output_budget_grade
 }

@@ -1278,11 +1278,21 @@ Both levels are laid out from the D0 netlists with the A0 floorplan,
 outline, macro places, pins and power grid, at the A0 period with B0's
 10 ps of hold uncertainty and 110 ps of data transition from the first
 run, as the speed grade was. The partition's ingress inputs allow 6 ps of
-data ahead of the mean clock for hold, as at the grade (Section 15), in
-place of A0's 20 ps. With ideal clocks at placement each new gate's clock
+data ahead of the mean clock for hold, and its scan chain ends leave 640
+and 660 ps outside it in functional mode, both as at the grade (Section
+15), in place of A0's 20 ps and 30 %. With ideal clocks at placement each new gate's clock
 pin would arrive with its registers', so the gate's lead over them, taken as
 40 ps, is set as an earlier clock at its pin, and the enables are judged
 again after the tree with propagated clocks. The top takes the grade's
 clock reference rule, and its record buffers stay where the tree builder
-puts them (runs/r27 gives the branch rules that were tried). Spares at 1 %
-of each level's logic cells are placed as in C0 (Section 16.3).
+puts them (runs/r27 gives the branch rules that were tried). The IO placer
+follows the netlist, so the top's 171 north-edge pins are put back at the
+places and layers of release 1.3 after it, from a command list generated
+from C1's DEF. Spares at 1 % of each level's logic cells are placed as in
+C0 (Section 16.3), and spare flops join no chain until an ECO uses them.
+
+At full load the top's grid drops more than at the whole run's mean,
+because the partitions draw about twice their mean there. Sign-off judges
+static IR drop at the power of its window, so D0, whose window is the
+traffic, is the first stepping whose drop is judged at full load
+(runs/r27).
