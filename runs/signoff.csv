@@ -68,20 +68,20 @@ acs_port_d0,bench_ingress_gbps,543.4
 acs_port_d0,bench_read_burst_gbps,474.4
 acs_port_d0,bench_traffic_end_ns,6651.9
 acs_port_d0,bench_traffic_start_ns,3826.4
-acs_port_d0,cell_area_um2,10902.5
-acs_port_d0,cell_power_mw,40.0647
+acs_port_d0,cell_area_um2,10869.6
+acs_port_d0,cell_power_mw,39.8981
 acs_port_d0,core_area_um2,25388.8
 acs_port_d0,die_area_um2,26154.7
 acs_port_d0,excepted_endpoints,8
 acs_port_d0,exceptions,4
-acs_port_d0,hold_slack_ns,0.006133
+acs_port_d0,hold_slack_ns,0.002666
 acs_port_d0,max_delays_ns,10.941
 acs_port_d0,period_ns,0.941
-acs_port_d0,power_mw,64.0074
-acs_port_d0,setup_slack_ns,0.007967
+acs_port_d0,power_mw,63.8409
+acs_port_d0,setup_slack_ns,0.021755
 acs_port_d0,synth_cells,51344
 acs_port_d0,timed_endpoints,58032
-acs_port_d0,wire_length_um,597735
+acs_port_d0,wire_length_um,599088
 acs_port_g1125,bench_cycles,11100
 acs_port_g1125,bench_idle_end_ns,6630.3
 acs_port_g1125,bench_idle_start_ns,4410.3
