@@ -343,7 +343,7 @@ index 5aa71a1..c11c8a9 100644
  
  endmodule
 diff --git a/rtl/header_log.sv b/rtl/header_log.sv
-index 802b204..8b2929b 100644
+index 802b204..c974ef4 100644
 --- a/rtl/header_log.sv
 +++ b/rtl/header_log.sv
 @@ -6,6 +6,7 @@
@@ -369,7 +369,7 @@ index 802b204..8b2929b 100644
          count    <= count - freed;
          nonempty <= (count != freed);
        end else if (grant) begin
-@@ -216,31 +215,82 @@ module header_log (
+@@ -216,31 +215,83 @@ module header_log (
    // Read port
    always_ff @(posedge log_clk) begin
      if (!core_rst_n) begin
@@ -448,12 +448,13 @@ index 802b204..8b2929b 100644
    end
  
 +  // Load enable check, mid-cycle on the free clock, once every register and
-+  // enable has settled for the next edge. Unknown operands, which a
-+  // four-state run from unknown registers gives, are left to that run's own
-+  // checks.
++  // enable has settled for the next edge. A load or an enable that is
++  // unknown, as in a four-state run from unknown registers, is left to that
++  // run's own checks, hence the case equalities.
 +  always @(negedge clk) begin
-+    if (core_rst_n && !$isunknown({log_open, free_request, read_request, read_wait})) begin
-+      assert (!(log_open && (free_request || read_request || read_wait)) || access_clock_enable)
++    if (core_rst_n) begin
++      assert (((log_open && (free_request || read_request || read_wait)) !== 1'b1)
++              || (access_clock_enable !== 1'b0))
 +        else $error("host access load with its clock gate closed");
 +    end
 +  end
@@ -962,7 +963,7 @@ index 944d07e..8e4c333 100644
    assign rdata       = rdata_reg;
    assign table_index = entry_index;
 diff --git a/rtl/violation_counters.sv b/rtl/violation_counters.sv
-index 2a477e5..726c459 100644
+index 2a477e5..44e54ca 100644
 --- a/rtl/violation_counters.sv
 +++ b/rtl/violation_counters.sv
 @@ -6,7 +6,9 @@
@@ -1032,26 +1033,24 @@ index 2a477e5..726c459 100644
          if (lost_clear[port]) begin
            lost_count[port] <= {29'd0, lost_increment[port]};
          end else if (lost_total[port][32]) begin
-@@ -108,6 +138,25 @@ module violation_counters (
+@@ -108,6 +138,23 @@ module violation_counters (
          end
        end
      end
 +
 +    // Load enable checks, mid-cycle on the free clock, once every register
-+    // and enable has settled for the next edge. Unknown operands, which a
-+    // four-state run from unknown registers gives, are left to that run's
-+    // own checks.
++    // and enable has settled for the next edge. A change or an enable that
++    // is unknown, as in a four-state run from unknown registers, is left to
++    // that run's own checks, hence the case equalities.
 +    always @(negedge clk) begin
-+      if (core_rst_n && !$isunknown({log_open, violation_clear[port], lost_clear[port],
-+                                     violation_increment[port], lost_increment[port],
-+                                     violation_count[port], lost_count[port]})) begin
-+        assert (!(log_open && (violation_clear[port] || violation_total[port][32]
-+                  || (violation_total[port][31:0] != violation_count[port])))
-+                || violation_clock_enable[port])
++      if (core_rst_n) begin
++        assert (((log_open && (violation_clear[port] || violation_total[port][32]
++                  || (violation_total[port][31:0] != violation_count[port]))) !== 1'b1)
++                || (violation_clock_enable[port] !== 1'b0))
 +          else $error("violation count %0d changes with its clock gate closed", port);
-+        assert (!(log_open && (lost_clear[port] || lost_total[port][32]
-+                  || (lost_total[port][31:0] != lost_count[port])))
-+                || lost_clock_enable[port])
++        assert (((log_open && (lost_clear[port] || lost_total[port][32]
++                  || (lost_total[port][31:0] != lost_count[port]))) !== 1'b1)
++                || (lost_clock_enable[port] !== 1'b0))
 +          else $error("lost count %0d changes with its clock gate closed", port);
 +      end
 +    end
