@@ -492,8 +492,8 @@ levels in ``build/d0``, and ``make revision-d0`` the sign-off, the own
 checks and the hand-off package in ``build/d0/handoff/d0``.
 
 Full-load power is measured over the bench's traffic window. The
-partition's standard cells draw 39.75 mW there against C1's 47.27 mW
-(84.1 %), and the top's 6.99 mW against 7.47 mW (93.5 %), per runs/r27.
+partition's standard cells draw 39.90 mW there against C1's 47.27 mW
+(84.4 %), and the top's 6.71 mW against 7.47 mW (89.7 %), per runs/r27.
 A partition's ``drop_notice`` and ``event_reason`` outputs may keep an
 old value while their valids are 0 where C1 would show a new one, which
 the interface already allows (Cascabel-ACS Station Interface, Section 2).
@@ -519,6 +519,16 @@ This section lists what is closed and open in each revision.
   run and the top by its C1 run. The run also built C1's hand-off package
   and rebuilt the layouts of releases 1.0, 1.1 and 1.2 with their DEF
   checksums.
+* D0 (Section 14) is laid out and was run through sign-off at both levels
+  (runs/r27) but is not released. The partition gives SIGNOFF PASS. At the
+  top the static IR drop at full load, 2.54 % of VDD against the top's
+  1.5 % share, is open: sign-off judges the drop at the power of its
+  window, and D0's window is the traffic, where the partitions draw about
+  twice their whole-run mean. The released layouts share the same top
+  grid and were judged at the whole run's mean power (1.22 % in C1). Their
+  drop at full load was not measured, but C1's partitions draw more there
+  than D0's (71.2 against 63.8 mW, runs/r26 and r27), so the chip's power
+  plan should not count on less than D0's figure for any stepping.
 * A0 is signed off (runs/r16, repeated in r18). Both levels give SIGNOFF
   PASS on the frozen outline (partition die 253.584 x 103.140 um, top die
   276.624 x 562.950 um), and the project's own checks pass, flat timing

@@ -1296,3 +1296,24 @@ because the partitions draw about twice their mean there. Sign-off judges
 static IR drop at the power of its window, so D0, whose window is the
 traffic, is the first stepping whose drop is judged at full load
 (runs/r27).
+
+18.5 Sources and Verification
+-----------------------------
+
+The D0 change to the RTL and the bench's STEPPING constant is one patch,
+``eco/d0.patch``. ``make d0-sources`` copies ``rtl/``, ``model/`` and
+``tb/`` into ``build/d0/src`` and applies ``eco/c0.patch``, ``eco/c1.patch``
+and ``eco/d0.patch``, and ``designs/acs_port_d0.json`` and
+``designs/acs_station_d0.json`` name that copy, so C0's and C1's copies
+stay as they were built. The patch changes no other line of the testbench
+or the model, so the workload behind the power figures is C1's. Sign-off's
+equivalence proves each D0 netlist against the D0 RTL.
+
+The RTL's assertions (Section 18.3) run in every bench run. The reset check
+binds a monitor to every clock gate, which must pass two gated edges with a
+known enable while ``rst_n`` is held and every input is idle, and the
+floorplan check requires every gate's test enable on ``scan_enable``. Each
+of the two has a case that it must reject (``make reset-x-gates-rejects``,
+``make floorplan-check-gate-rejects``). ``make activity-d0`` counts the
+workload's register clock edges against the edges at which each group
+changes.

@@ -185,6 +185,27 @@ acs_station_c1,setup_slack_ns,0.018885
 acs_station_c1,synth_cells,6466
 acs_station_c1,timed_endpoints,21474
 acs_station_c1,wire_length_um,390951
+acs_station_d0,bench_cycles,10835
+acs_station_d0,bench_idle_end_ns,6992.9
+acs_station_d0,bench_idle_start_ns,4637.9
+acs_station_d0,bench_ingress_gbps,543.4
+acs_station_d0,bench_read_burst_gbps,474.4
+acs_station_d0,bench_traffic_end_ns,6651.9
+acs_station_d0,bench_traffic_start_ns,3826.4
+acs_station_d0,cell_area_um2,2497.04
+acs_station_d0,cell_power_mw,6.70715
+acs_station_d0,core_area_um2,155705
+acs_station_d0,die_area_um2,155725
+acs_station_d0,excepted_endpoints,356
+acs_station_d0,exceptions,10
+acs_station_d0,hold_slack_ns,0.003576
+acs_station_d0,max_delays_ns,10.941
+acs_station_d0,period_ns,0.941
+acs_station_d0,power_mw,301.97
+acs_station_d0,setup_slack_ns,0.05603
+acs_station_d0,synth_cells,6477
+acs_station_d0,timed_endpoints,21504
+acs_station_d0,wire_length_um,382232
 acs_station_g1125,bench_cycles,11100
 acs_station_g1125,bench_idle_end_ns,6630.3
 acs_station_g1125,bench_idle_start_ns,4410.3
