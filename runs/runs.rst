@@ -58,8 +58,8 @@ r23    15e2f0b  acs_station  C1 mapping       n/a       n/a       n/a   n/a     
 r24    307fe14  acs_station  C1, sign-off     +18.9     0         +1.5  0         0     155,705 core
 r25    62e9728  acs_port     release 1.3, C0  +5.5      0         +5.2  0         0     25,389 core
 r25    62e9728  acs_station  release 1.3, C1  +18.9     0         +1.5  0         0     155,705 core
-r26    b966836  acs_port     C0 power, window n/a       n/a       n/a   n/a       n/a   25,389 core
-r26    b966836  acs_station  C1 power, window n/a       n/a       n/a   n/a       n/a   155,705 core
+r26    b966836  acs_port     C0 power         n/a       n/a       n/a   n/a       n/a   25,389 core
+r26    b966836  acs_station  C1 power         n/a       n/a       n/a   n/a       n/a   155,705 core
 r27    40e45fd  acs_port     D0, sign-off     +21.8     0         +2.7  0         0     25,389 core
 r27    40e45fd  acs_station  D0, sign-off     +56.0     0         +3.6  0         0     155,705 core
 =====  =======  ===========  ===============  ========  ========  ====  ========  ====  ===========
