@@ -164,7 +164,13 @@ The top's run ended::
 The top's standard-cell power is 6.707 mW, 89.7 % of C1's 7.474 mW, and
 its goal passes. The levels check failed because the partition's run was
 made before the last change of two top files (the counter and log
-assertions), which the partition's bench reads too. The partition's run was therefore repeated on the final sources.
+assertions), which the partition's bench reads too. The partition's run
+was therefore repeated on the final sources, with the same figures and
+SIGNOFF PASS, and the top's levels check then passed alone
+(``--only levels``). A whole run of the top was not repeated after it,
+so the top's last whole verdict is the one above; every item that failed
+in it is either open in ``signoff/pending`` (IR) or passed since
+(levels).
 
 Before the partition's scan chain ends took the grade's split
 (specification, Section 18.4), the top's flow missed ``scan_out[4]`` by
