@@ -175,19 +175,19 @@ the next qf, is treated the same way.
 The front throttles ``ingress_ready`` so that no captured qf waits longer than
 the rule allows. A qf accepted in the next cycle must leave HX within seven
 cycles, and HX assigns S slots in each of them in which it advances. A table
-write's slot hold may take one of the seven. HX also stops in a cycle in which
-the skid entry of the egress buffer is full, and a low ``egress_ready`` in
-this cycle fills it for the next. A stall in any later cycle of the seven
-needs ``egress_ready`` low after the qf is accepted, which takes the qf out of
-the rule, so only the next cycle counts, and the egress buffer tells the front
-whether its skid entry will be full then. Ready is therefore set only while
-the slots needed ahead of the new qf stay within 6S, or within 5S when HX
-stops in the next cycle. The count takes the groups left at HX, the groups of
-each qf at BR and LD but at least S for each (S + 1 if it ends in an open
-prefix run, because every qf leaves HX in a cycle of its own and its last
-group is never assigned early), S more if the qf at HX waits for a next qf
-that has not reached BR, 6 for the new qf and 5 for each qf not yet decoded (a
-qf that follows one of six groups holds at most five).
+write's slot hold may take one of the seven. HX also stops in a cycle in
+which the skid entry of the egress buffer is full, and a low ``egress_ready``
+in this cycle fills it for the next. The egress buffer tells the front
+whether the stages stop in the next cycle, and ready is then low for that
+cycle, so no qf is accepted in a cycle in which HX stops. A stall in any later
+cycle of the seven needs ``egress_ready`` low after the qf is accepted, which
+takes the qf out of the rule. Ready is otherwise set only while the slots
+needed ahead of the new qf stay within 6S. The count takes the groups left at
+HX, the groups of each qf at BR and LD but at least S for each (S + 1 if it
+ends in an open prefix run, because every qf leaves HX in a cycle of its own
+and its last group is never assigned early), S more if the qf at HX waits for
+a next qf that has not reached BR, 6 for the new qf and 5 for each qf not yet
+decoded (a qf that follows one of six groups holds at most five).
 
 3.4 Carried and Straddling Headers
 ----------------------------------
@@ -1081,14 +1081,10 @@ as follows.
   table clear is done, ``stage_advance`` was low in the cycle before and no
   side write is under way. It never starts without back-pressure. Its two
   held cycles can follow a stall into cycles with ``egress_ready`` already
-  high, where the latency rule of Section 3.3 applies, so the ingress
-  throttle counts them. When the skid entry will be full in the next cycle
-  and a request will be pending then (``request_next`` from
-  ``table_port``), the egress buffer reports two stall cycles ahead, and
-  ready needs the slots ahead within 4S. The stall and the side write then
-  take three of the seven cycles, and the write carries out the request, so
-  no slot hold falls among them. A side write that has already started
-  holds at most two of the seven, which the 5S budget covers.
+  high, where the latency rule of Section 3.3 applies. The egress buffer
+  reports the stages stopped in the next cycle for each held cycle as well,
+  so the front accepts no qf in one, and the qfs accepted before the stall
+  are outside the rule.
 * The macro returns the old word of the written address, which replaces the
   read data that TD holds. The re-read in cycle s + 1 reads TD's index again
   and restores it, so the header in TD sees one whole entry: the new one if

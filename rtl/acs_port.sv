@@ -53,7 +53,7 @@ module acs_port #(
   logic root_open;
   logic front_enable;
   logic stage_advance;
-  logic [1:0] stall_ahead;
+  logic stall_next;
   logic clk_ta;
   logic clk_td;
   logic clk_ck;
@@ -128,7 +128,7 @@ module acs_port #(
     .front_enable         (front_enable),
     .stage_advance        (stage_advance),
     .slot_hold            (slot_hold),
-    .stall_ahead          (stall_ahead),
+    .stall_next           (stall_next),
     .ingress_ready_reg    (ingress_ready_reg),
     .front_busy           (front_busy),
     .hx_qf_valid          (hx_qf_valid),
@@ -381,7 +381,7 @@ module acs_port #(
     .egress_data   (egress_data),
     .egress_valid  (egress_valid_reg),
     .stage_advance (stage_advance),
-    .stall_ahead   (stall_ahead),
+    .stall_next    (stall_next),
     .busy          (egress_busy)
   );
 

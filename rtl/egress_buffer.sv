@@ -12,7 +12,7 @@ module egress_buffer (
   output logic [511:0] egress_data,
   output logic         egress_valid,
   output logic         stage_advance,
-  output logic [1:0]   stall_ahead,
+  output logic         stall_next,
   output logic         busy
 );
 
@@ -82,12 +82,12 @@ module egress_buffer (
   end
 
   // --------------------------------------------------------------------------
-  // Stall ahead
+  // Stall next cycle
   // --------------------------------------------------------------------------
 
   // The skid entry is full in the next cycle, so HX to ER stop then. The
-  // ingress throttle charges that cycle for a qf it accepts next.
-  assign stall_ahead = {1'b0, ~egress_ready & port_valid & (skid_valid | push_valid)};
+  // ingress throttle accepts no qf in that cycle.
+  assign stall_next = ~egress_ready & port_valid & (skid_valid | push_valid);
 
   assign busy = port_valid | skid_valid;
 

@@ -14,7 +14,7 @@ module port_front #(
   input  logic                           front_enable,
   input  logic                           stage_advance,
   input  logic                           slot_hold,
-  input  logic [1:0]                     stall_ahead,
+  input  logic                           stall_next,
   output logic                           ingress_ready_reg,
   output logic                           front_busy,
 
@@ -258,7 +258,7 @@ module port_front #(
 
   // Rule: ready next cycle only if the slots needed ahead of a qf accepted
   // then, its own included, stay within 6S, the seven cycles it may wait
-  // less one slot_hold, and S less for each stall cycle in stall_ahead:
+  // less one slot_hold:
   //   groups left at HX
   //   + per qf at BR and LD, its groups but at least S (S+1 if it ends in
   //     an open prefix run)
@@ -314,15 +314,9 @@ module port_front #(
   assign slots_ahead = 7'(hx_groups_left) + 7'(br_charge) + 7'(ld_charge)
                      + ((hx_held_next & hx_waits_next & ~br_held_next) ? 7'(S) : 7'd0)
                      + 7'd5 * 7'(unknown_next) + 7'd6;
-  // stall_ahead comes from egress_ready late in the cycle, so it only
-  // selects between budgets compared in parallel.
-  logic [2:0] budget_met;
-  logic       fits;
-
-  assign budget_met[0] = slots_ahead <= 7'(SLOT_BUDGET);
-  assign budget_met[1] = slots_ahead <= 7'(SLOT_BUDGET - S);
-  assign budget_met[2] = slots_ahead <= 7'(SLOT_BUDGET - 2 * S);
-  assign fits = stall_ahead[1] ? budget_met[2] : (stall_ahead[0] ? budget_met[1] : budget_met[0]);
-  assign ready_next = front_enable & (ir_count_next <= 2'd1) & fits;
+  // No qf is accepted in a cycle in which HX to ER stop, so the budget
+  // never has to cover a stall. stall_next comes from egress_ready late in
+  // the cycle and is applied last.
+  assign ready_next = front_enable & (ir_count_next <= 2'd1) & (slots_ahead <= 7'(SLOT_BUDGET)) & ~stall_next;
 
 endmodule
