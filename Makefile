@@ -393,3 +393,20 @@ signoff:
 	  done; \
 	  if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi; \
 	  echo "sign-off steps passed"
+
+# Every delivered stepping in turn, one sign-off run at a time: A0 and B0
+# with their hand-off, the speed grade, C0, C1 (whose partition is C0's,
+# signed off once) and D0. Every step runs even when one before it fails,
+# and the target fails if any did.
+STEPPING_STEPS := signoff handoff handoff-check g1125 revision-c0 c1-sources c1-station \
+                  $(C1_LAYOUT_STEPS) revision-d0
+
+.PHONY: signoff-all
+signoff-all:
+	@failed=""; start=$$(date +%s); \
+	  for step in $(STEPPING_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  done; \
+	  echo "every stepping: $$(( ($$(date +%s) - start) / 60 )) min"; \
+	  if [ -n "$$failed" ]; then echo "stepping steps failed:$$failed"; exit 1; fi; \
+	  echo "stepping steps passed"

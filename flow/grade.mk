@@ -1,7 +1,6 @@
 # =============================================================================
 # grade.mk
-# Speed grades: layouts, sign-off, own checks and hand-off of a grade, and
-# the rebuild of the release 1.0 layouts beside it
+# Speed grades: layouts, sign-off, own checks and hand-off of a grade
 # =============================================================================
 
 # A grade is built by this make called with GRADE=NAME, which moves every
@@ -13,15 +12,15 @@
 #
 # Both levels of the grade go to GDS and through the sign-off command, the
 # own checks run at the grade's period and the hand-off package is built.
-# Beside them the A0 and B0 layouts of release 1.0 are rebuilt in the A0
-# build folder and their DEF checksums compared with those of the release.
 
 GRADES := g1125
 
 # =============================================================================
-# Release 1.0 layouts
+# A0 and B0 layouts, and the DEF checksums of the releases
 # =============================================================================
 
+# The checksum lists hold the DEFs of a release and match only a build of
+# its own commit (README, Section 7), so no revision target compares them.
 # SHA-256 of the four DEFs of release 1.0, by path inside the build folder
 RELEASE_1_0_CHECKSUMS := runs/r18_def_checksums.txt
 RELEASE_1_0_DEFS      := $(PORT_DIR)/final/$(PORT).def $(STATION_DIR)/final/$(STATION).def \
@@ -34,11 +33,11 @@ compare_checksums = mkdir -p $(dir $(3)) && \
   cat $(3) && [ $$(grep -c ': OK$$' $(3)) -eq $$(grep -c . $(1)) ] && \
   echo "PASS $(or $(4),release 1.0) layouts: $$(grep -c . $(1)) DEFs match $(1)"
 
-.PHONY: release-1.0-layouts release-1.0-checksums release-1.0-checksums-rejects
+.PHONY: a0-b0-layouts release-1.0-checksums release-1.0-checksums-rejects
 
 # A0 first, then B0, whose start is the A0 layout of each level.
-release-1.0-layouts:
-	@test -z "$(GRADE)" || { echo "release 1.0 layouts are built without GRADE"; exit 1; }
+a0-b0-layouts:
+	@test -z "$(GRADE)" || { echo "the A0 and B0 layouts are built without GRADE"; exit 1; }
 	@$(MAKE) --no-print-directory final
 	@$(MAKE) --no-print-directory final-station b0
 	@$(MAKE) --no-print-directory b0-station
@@ -86,22 +85,15 @@ handoff-check-grade:
 # =============================================================================
 
 GRADE_STEPS := signoff-grade-port signoff-grade-station own-checks handoff-grade handoff-check-grade
-RELEASE_1_0_LOG := $(BUILD)/checks/release_1_0/rebuild.log
 
-# The release 1.0 layouts are rebuilt beside the grade's steps, in the
-# background of the same recipe, with their output in a log that is shown
-# at the end. Every step runs even when one before it fails, and the target
-# fails if any did.
+# Every step runs even when one before it fails, and the target fails if
+# any did.
 .PHONY: $(GRADES)
 $(GRADES):
-	@mkdir -p $(dir $(RELEASE_1_0_LOG)); failed=""; start=$$(date +%s); \
-	  ( $(MAKE) --no-print-directory release-1.0-layouts && \
-	    $(MAKE) --no-print-directory release-1.0-checksums ) > $(RELEASE_1_0_LOG) 2>&1 & release=$$!; \
+	@failed=""; start=$$(date +%s); \
 	  for step in $(GRADE_STEPS); do \
 	    $(MAKE) --no-print-directory GRADE=$@ BUILD=$(BUILD)/$@ $$step || failed="$$failed $$step"; \
 	  done; \
-	  wait $$release || failed="$$failed release-1.0"; \
-	  echo "release 1.0 layouts ($(RELEASE_1_0_LOG)):"; tail -8 $(RELEASE_1_0_LOG); \
 	  echo "grade $@: $$(( ($$(date +%s) - start) / 60 )) min"; \
 	  if [ -n "$$failed" ]; then echo "grade $@ steps failed:$$failed"; exit 1; fi; \
 	  echo "grade $@ steps passed"

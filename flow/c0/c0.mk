@@ -174,16 +174,17 @@ c0:         $(PORT_C0_DIR)/$(PORT).gds $(PORT_C0_VIEWS)
 c0-station: $(STATION_C0_DIR)/$(STATION).gds
 
 # =============================================================================
-# Released layouts beside C0
+# Grade layouts and the release 1.1 checksums
 # =============================================================================
 
-# SHA-256 of the two DEFs of release 1.1, by path inside the build folder
+# SHA-256 of the two DEFs of release 1.1, by path inside the build folder.
+# They match a build of the release's own commit only.
 RELEASE_1_1_CHECKSUMS := runs/r20_def_checksums.txt
 
-.PHONY: release-1.1-layouts release-1.1-checksums
+.PHONY: g1125-layouts release-1.1-checksums
 
-release-1.1-layouts:
-	@test -z "$(GRADE)" || { echo "release 1.1 layouts are built from the A0 make"; exit 1; }
+g1125-layouts:
+	@test -z "$(GRADE)" || { echo "the grade's layouts are built from the A0 make"; exit 1; }
 	@$(MAKE) --no-print-directory GRADE=g1125 BUILD=$(BUILD)/g1125 grade-layouts
 
 release-1.1-checksums:
@@ -193,25 +194,17 @@ release-1.1-checksums:
 # Revision C0 from the A0 make
 # =============================================================================
 
-# C0 starts from the B0 layouts, so the release 1.0 layouts are built and
-# compared first. The grade's layouts of release 1.1 are rebuilt in the
-# background meanwhile, with their output in a log shown at the end. Every
-# step runs even when one before it fails, and the target fails if any did.
-C0_STEPS         := signoff-c0-port signoff-c0-station own-checks-c0 handoff-c0 handoff-check-c0
-RELEASE_1_1_LOG  := $(BUILD)/checks/release_1_1/rebuild.log
+# C0 starts from the B0 layouts, which are built first. Every step runs even
+# when one before it fails, and the target fails if any did.
+C0_STEPS := signoff-c0-port signoff-c0-station own-checks-c0 handoff-c0 handoff-check-c0
 
 .PHONY: revision-c0
 revision-c0:
-	@mkdir -p $(dir $(RELEASE_1_1_LOG)); failed=""; start=$$(date +%s); \
-	  ( $(MAKE) --no-print-directory release-1.1-layouts && \
-	    $(MAKE) --no-print-directory release-1.1-checksums ) > $(RELEASE_1_1_LOG) 2>&1 & grade=$$!; \
-	  $(MAKE) --no-print-directory release-1.0-layouts || failed="$$failed release-1.0-layouts"; \
-	  $(MAKE) --no-print-directory release-1.0-checksums || failed="$$failed release-1.0-checksums"; \
+	@failed=""; start=$$(date +%s); \
+	  $(MAKE) --no-print-directory a0-b0-layouts || failed="$$failed a0-b0-layouts"; \
 	  for step in $(C0_STEPS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	  done; \
-	  wait $$grade || failed="$$failed release-1.1"; \
-	  echo "release 1.1 layouts ($(RELEASE_1_1_LOG)):"; tail -6 $(RELEASE_1_1_LOG); \
 	  echo "revision C0: $$(( ($$(date +%s) - start) / 60 )) min"; \
 	  if [ -n "$$failed" ]; then echo "revision C0 steps failed:$$failed"; exit 1; fi; \
 	  echo "revision C0 steps passed"

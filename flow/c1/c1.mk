@@ -180,10 +180,11 @@ handoff-check-c1:
 .PHONY: signoff-c1-station own-checks-c1 handoff-c1 handoff-check-c1
 
 # =============================================================================
-# Released layouts beside C1
+# Release 1.2 checksums
 # =============================================================================
 
-# SHA-256 of the two C0 DEFs of release 1.2, by path inside the build folder
+# SHA-256 of the two C0 DEFs of release 1.2, by path inside the build
+# folder. They match a build of the release's own commit only.
 RELEASE_1_2_CHECKSUMS := runs/r22_def_checksums.txt
 
 .PHONY: release-1.2-checksums
@@ -194,29 +195,23 @@ release-1.2-checksums:
 # Revision C1 from the A0 make
 # =============================================================================
 
-# C1 starts from the C0 top, which starts from B0, so the layouts of
-# releases 1.0 and 1.2 are built and compared first, with those of release
-# 1.1 rebuilt in the background. The partition's C0 sign-off and the top's
-# C1 sign-off then run, with the own checks at C1, the write-bound margin,
-# the stepping read and the hand-off. Every step runs even when one before
-# it fails, and the target fails if any did.
-C1_STEPS := release-1.2-checksums signoff-c0-port signoff-c1-station own-checks-c1 \
-            write-bound-margin stepping-check handoff-c1 handoff-check-c1
+# C1 starts from the C0 top, which starts from B0, so those layouts are
+# built first. The partition's C0 sign-off and the top's C1 sign-off then
+# run, with the own checks at C1, the write-bound margin, the stepping read
+# and the hand-off. Every step runs even when one before it fails, and the
+# target fails if any did.
+C1_LAYOUT_STEPS := signoff-c1-station own-checks-c1 write-bound-margin stepping-check handoff-c1 handoff-check-c1
+C1_STEPS        := signoff-c0-port $(C1_LAYOUT_STEPS)
 
 .PHONY: revision-c1
 revision-c1:
-	@mkdir -p $(dir $(RELEASE_1_1_LOG)); failed=""; start=$$(date +%s); \
-	  ( $(MAKE) --no-print-directory release-1.1-layouts && \
-	    $(MAKE) --no-print-directory release-1.1-checksums ) > $(RELEASE_1_1_LOG) 2>&1 & grade=$$!; \
+	@failed=""; start=$$(date +%s); \
 	  $(MAKE) --no-print-directory c1-sources || failed="$$failed c1-sources"; \
-	  $(MAKE) --no-print-directory release-1.0-layouts || failed="$$failed release-1.0-layouts"; \
-	  $(MAKE) --no-print-directory release-1.0-checksums || failed="$$failed release-1.0-checksums"; \
+	  $(MAKE) --no-print-directory a0-b0-layouts || failed="$$failed a0-b0-layouts"; \
 	  $(MAKE) --no-print-directory c0 c0-station || failed="$$failed c0-layouts"; \
 	  for step in $(C1_STEPS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	  done; \
-	  wait $$grade || failed="$$failed release-1.1"; \
-	  echo "release 1.1 layouts ($(RELEASE_1_1_LOG)):"; tail -6 $(RELEASE_1_1_LOG); \
 	  echo "revision C1: $$(( ($$(date +%s) - start) / 60 )) min"; \
 	  if [ -n "$$failed" ]; then echo "revision C1 steps failed:$$failed"; exit 1; fi; \
 	  echo "revision C1 steps passed"

@@ -76,10 +76,11 @@ handoff-check-d0:
 	@$(D0_MAKE) handoff-check-grade
 
 # =============================================================================
-# Released layouts beside D0
+# Release 1.3 checksums
 # =============================================================================
 
-# SHA-256 of the C1 top's DEF of release 1.3, by path inside the build folder
+# SHA-256 of the C1 top's DEF of release 1.3, by path inside the build
+# folder. It matches a build of the release's own commit only.
 RELEASE_1_3_CHECKSUMS := runs/r25_def_checksums.txt
 
 .PHONY: release-1.3-checksums
@@ -90,27 +91,22 @@ release-1.3-checksums:
 # Revision D0 from the A0 make
 # =============================================================================
 
-# The layouts of releases 1.0 to 1.3 are rebuilt and compared first, with
-# those of release 1.1 in the background, and D0 is then built, signed off
-# at both levels, checked and handed off. Every step runs even when one
-# before it fails, and the target fails if any did.
-D0_STEPS := release-1.2-checksums release-1.3-checksums d0 signoff-d0-port signoff-d0-station \
-            own-checks-d0 floorplan-check-d0 d0-pins handoff-d0 handoff-check-d0
+# D0 is laid out anew from the D0 copy, which is patched on top of C1's.
+# The C1 layouts, which the pin check compares with, are built first. Both
+# levels are then signed off, checked and handed off. Every step runs even
+# when one before it fails, and the target fails if any did.
+D0_STEPS := d0 signoff-d0-port signoff-d0-station own-checks-d0 floorplan-check-d0 d0-pins \
+            handoff-d0 handoff-check-d0
 
 .PHONY: revision-d0
 revision-d0:
-	@mkdir -p $(dir $(RELEASE_1_1_LOG)); failed=""; start=$$(date +%s); \
-	  ( $(MAKE) --no-print-directory release-1.1-layouts && \
-	    $(MAKE) --no-print-directory release-1.1-checksums ) > $(RELEASE_1_1_LOG) 2>&1 & grade=$$!; \
+	@failed=""; start=$$(date +%s); \
 	  $(MAKE) --no-print-directory c1-sources d0-sources || failed="$$failed sources"; \
-	  $(MAKE) --no-print-directory release-1.0-layouts || failed="$$failed release-1.0-layouts"; \
-	  $(MAKE) --no-print-directory release-1.0-checksums || failed="$$failed release-1.0-checksums"; \
+	  $(MAKE) --no-print-directory a0-b0-layouts || failed="$$failed a0-b0-layouts"; \
 	  $(MAKE) --no-print-directory c0 c0-station c1-station || failed="$$failed c0-c1-layouts"; \
 	  for step in $(D0_STEPS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	  done; \
-	  wait $$grade || failed="$$failed release-1.1"; \
-	  echo "release 1.1 layouts ($(RELEASE_1_1_LOG)):"; tail -6 $(RELEASE_1_1_LOG); \
 	  echo "revision D0: $$(( ($$(date +%s) - start) / 60 )) min"; \
 	  if [ -n "$$failed" ]; then echo "revision D0 steps failed:$$failed"; exit 1; fi; \
 	  echo "revision D0 steps passed"
