@@ -72,19 +72,23 @@ C1_MAPPING         := $(STATION_C1_MAP_DIR)/c1_mapping.json
 C1_LIBERTY         := $(TYPICAL_LIBS) $(PORT_C0_VIEWS_DIR)/$(PORT)_typical.lib
 C1_MAP_SCRIPTS     := flow/c1/spare_map.py flow/c1/def_wires.py flow/c0/netlist_patch.py
 C1_ADDRESSES       := 0 4 8 10 14 18 1c 20
+# Reach of the spare choice around each changed register. At 12 um the
+# repaired C0 top has neither an AO22 nor an inverter spare beside the
+# STATUS read registers; at 16 um every bit gets an AO22.
+C1_SPARE_RADIUS_UM := 16
 C1_ACCESS          := 'port apb_psel=1' 'port apb_penable=1' 'register u_apb.pready_reg=0' \
                       'register u_apb.core_pending=0' 'register u_apb_reset.stage2=1'
 
 $(STATION_C1_MAP_DIR)/inputs.sha: $(STATION_C1_NETLIST) $(STATION_C0_DIR)/$(STATION).gds $(PORT_C0_VIEWS) FORCE
 	$(call update_stamp,$@,$(STATION_C1_NETLIST) $(STATION_C0_DIR)/$(STATION).v $(STATION_C0_DIR)/$(STATION).def \
-	  $(C1_MAP_SCRIPTS) $(PORT_C0_VIEWS_DIR)/$(PORT)_typical.lib,$(C1_LIBERTY) $(C1_ADDRESSES) $(C1_ACCESS))
+	  $(C1_MAP_SCRIPTS) $(PORT_C0_VIEWS_DIR)/$(PORT)_typical.lib,$(C1_LIBERTY) $(C1_ADDRESSES) $(C1_ACCESS) $(C1_SPARE_RADIUS_UM))
 
 $(C1_MAPPING): $(STATION_C1_MAP_DIR)/inputs.sha
 	@echo "C1 spare mapping $(STATION)"
 	@rm -f $@
 	@python3 flow/c1/spare_map.py --routed $(STATION_C0_DIR)/$(STATION).v --revised $(STATION_C1_NETLIST) \
 	  --def $(STATION_C0_DIR)/$(STATION).def --liberty $(C1_LIBERTY) --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEFS) \
-	  --addresses $(C1_ADDRESSES) --fixed $(C1_ACCESS) --out $(STATION_C1_MAP_DIR) \
+	  --addresses $(C1_ADDRESSES) --fixed $(C1_ACCESS) --spare-radius-um $(C1_SPARE_RADIUS_UM) --out $(STATION_C1_MAP_DIR) \
 	  > $(STATION_C1_MAP_DIR)/spare_map.log 2>&1 || { tail -30 $(STATION_C1_MAP_DIR)/spare_map.log; exit 1; }
 	@sed -n '/^Spares used/,/^Register/p' $(STATION_C1_MAP_DIR)/c1_mapping.rpt
 

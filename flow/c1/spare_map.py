@@ -266,7 +266,9 @@ def wiring(design, technology, macros, netlist, gained, lost):
         if net in gained:
             targets = [location(design, layout_pin(netlist, pin)[0]) for pin in gained[net]]
             middle = centroid(targets)
-            candidates = sorted(kept, key=lambda pin: (abs(location(design, pin[0])[0] - middle[0])
+            # A port's pin lies on the die's edge, so the branch joins at a cell
+            cells = [pin for pin in kept if pin[0] != 'PIN']
+            candidates = sorted(cells, key=lambda pin: (abs(location(design, pin[0])[0] - middle[0])
                                                       + abs(location(design, pin[0])[1] - middle[1]), pin))
             join = candidates[0]
         records[net] = {
