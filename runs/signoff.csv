@@ -1,24 +1,24 @@
 name,figure,value
-acs_port,bench_cycles,10835
-acs_port,bench_idle_end_ns,6992.9
-acs_port,bench_idle_start_ns,4637.9
-acs_port,bench_ingress_gbps,543.4
-acs_port,bench_read_burst_gbps,474.4
-acs_port,bench_traffic_end_ns,6651.9
-acs_port,bench_traffic_start_ns,3826.4
-acs_port,cell_area_um2,10121.9
+acs_port,bench_cycles,10803
+acs_port,bench_idle_end_ns,6961.9
+acs_port,bench_idle_start_ns,4606.9
+acs_port,bench_ingress_gbps,543.2
+acs_port,bench_read_burst_gbps,473.6
+acs_port,bench_traffic_end_ns,6621.8
+acs_port,bench_traffic_start_ns,3796.4
+acs_port,cell_area_um2,10188.3
 acs_port,core_area_um2,25388.8
 acs_port,die_area_um2,26154.7
 acs_port,excepted_endpoints,8
 acs_port,exceptions,4
-acs_port,hold_slack_ns,0.005598
+acs_port,hold_slack_ns,0.005687
 acs_port,max_delays_ns,10.941
 acs_port,period_ns,0.941
-acs_port,power_mw,30.6913
-acs_port,setup_slack_ns,0.024696
-acs_port,synth_cells,50919
-acs_port,timed_endpoints,57864
-acs_port,wire_length_um,561262
+acs_port,power_mw,71.729
+acs_port,setup_slack_ns,0.01105
+acs_port,synth_cells,52255
+acs_port,timed_endpoints,57868
+acs_port,wire_length_um,572511
 acs_port_b0,bench_cycles,10835
 acs_port_b0,bench_idle_end_ns,6992.9
 acs_port_b0,bench_idle_start_ns,4637.9

@@ -82,8 +82,11 @@ def simulate(netlist, cells, held_low, stimulus, check):
 # =============================================================================
 
 # Nets with a cell within the radius of a point, with the distance of their
-# nearest such cell
+# nearest such cell. A net that reaches a port of the top is left out: its
+# wiring runs up to the pin on the die's edge, so a branch could only join
+# it on the held layers.
 def nearby_nets(model, design, centre, radius_dbu):
+    port_nets = set(model.inputs.values()) | set(model.outputs.values())
     distance = {}
     for name, instance in model.netlist.instances.items():
         placed = design.components.get(name)
@@ -93,7 +96,8 @@ def nearby_nets(model, design, centre, radius_dbu):
         if gap > radius_dbu:
             continue
         for net in instance.pins.values():
-            if net in model.clock_nets or net in patching.CONSTANT_NETS or net.startswith('spare_tie'):
+            if net in model.clock_nets or net in patching.CONSTANT_NETS or net.startswith('spare_tie') \
+                    or net in port_nets:
                 continue
             distance[net] = min(distance.get(net, gap), gap)
     return distance
