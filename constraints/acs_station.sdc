@@ -234,13 +234,20 @@ if {$timing_mode eq "func"} {
 }
 set core_reset_input [get_ports rst_n]
 set apb_reset_input  [get_ports apb_presetn]
-set_input_delay {*}$core_outside -max $core_reset_budget $core_reset_input
-set_input_delay {*}$core_outside -min 0                  $core_reset_input
-set_input_delay {*}$apb_outside  -max $apb_reset_budget  $apb_reset_input
-set_input_delay {*}$apb_outside  -min 0                  $apb_reset_input
+set_input_delay {*}$core_outside -max $core_reset_budget -fall $core_reset_input
+set_input_delay {*}$core_outside -min 0                  -fall $core_reset_input
+set_input_delay {*}$apb_outside  -max $apb_reset_budget  -fall $apb_reset_input
+set_input_delay {*}$apb_outside  -min 0                  -fall $apb_reset_input
 
 # Each release is left to its synchronizers, which may resolve it a cycle
 # late, so it is bounded to a cycle of its clock and has no removal check.
+# The bound ignores clock latency, so the release's budget is set against
+# the ideal clock edge; at the mean arrival the reference's latency would
+# count on the launch side alone.
+set_input_delay -clock clk       -max $core_reset_budget -rise $core_reset_input
+set_input_delay -clock clk       -min 0                  -rise $core_reset_input
+set_input_delay -clock apb_pclk  -max $apb_reset_budget  -rise $apb_reset_input
+set_input_delay -clock apb_pclk  -min 0                  -rise $apb_reset_input
 set_max_delay $core_period -ignore_clock_latency -rise_from $core_reset_input
 set_false_path -hold -rise_from $core_reset_input
 set_max_delay $apb_period -ignore_clock_latency -rise_from $apb_reset_input

@@ -102,26 +102,26 @@ acs_port_g1125,setup_slack_ns,0.019207
 acs_port_g1125,synth_cells,51345
 acs_port_g1125,timed_endpoints,57864
 acs_port_g1125,wire_length_um,541951
-acs_station,bench_cycles,10835
-acs_station,bench_idle_end_ns,6992.9
-acs_station,bench_idle_start_ns,4637.9
-acs_station,bench_ingress_gbps,543.4
-acs_station,bench_read_burst_gbps,474.4
-acs_station,bench_traffic_end_ns,6651.9
-acs_station,bench_traffic_start_ns,3826.4
-acs_station,cell_area_um2,2274.01
+acs_station,bench_cycles,10803
+acs_station,bench_idle_end_ns,6961.9
+acs_station,bench_idle_start_ns,4606.9
+acs_station,bench_ingress_gbps,543.2
+acs_station,bench_read_burst_gbps,473.6
+acs_station,bench_traffic_end_ns,6621.8
+acs_station,bench_traffic_start_ns,3796.4
+acs_station,cell_area_um2,2316.31
 acs_station,core_area_um2,155705
 acs_station,die_area_um2,155725
 acs_station,excepted_endpoints,356
 acs_station,exceptions,10
-acs_station,hold_slack_ns,0.002453
+acs_station,hold_slack_ns,0.002285
 acs_station,max_delays_ns,10.941
 acs_station,period_ns,0.941
-acs_station,power_mw,164.006
-acs_station,setup_slack_ns,0.022171
-acs_station,synth_cells,6467
-acs_station,timed_endpoints,21474
-acs_station,wire_length_um,390757
+acs_station,power_mw,334.728
+acs_station,setup_slack_ns,0.080285
+acs_station,synth_cells,6360
+acs_station,timed_endpoints,21478
+acs_station,wire_length_um,384905
 acs_station_b0,bench_cycles,10835
 acs_station_b0,bench_idle_end_ns,6992.9
 acs_station_b0,bench_idle_start_ns,4637.9
