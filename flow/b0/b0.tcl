@@ -74,11 +74,12 @@ proc clock_tree_snapshot {} {
   return [lsort $lines]
 }
 
+# The frozen cells are also locked in place until the placement after the
+# repair, because the repair's own placement of a new buffer can push a
+# neighbour aside, a clock gate among them. ::frozen_status keeps their
+# placement status for restore_status.
 proc freeze_clock_tree_and_registers {} {
   lassign [clock_network] cells nets
-  foreach inst $cells {
-    $inst setDoNotTouch 1
-  }
   foreach net $nets {
     $net setDoNotTouch 1
   }
@@ -86,8 +87,17 @@ proc freeze_clock_tree_and_registers {} {
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [is_register $master] || [is_clock_gate $master]} {
-      $inst setDoNotTouch 1
+      lappend cells $inst
       incr frozen
+    }
+  }
+  set ::frozen_status {}
+  foreach inst $cells {
+    $inst setDoNotTouch 1
+    set status [$inst getPlacementStatus]
+    if {$status ne "LOCKED"} {
+      lappend ::frozen_status $inst $status
+      $inst setPlacementStatus LOCKED
     }
   }
   return $frozen

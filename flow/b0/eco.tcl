@@ -115,6 +115,7 @@ repair_timing -setup -setup_margin $b0_setup_margin -skip_last_gasp -skip_buffer
 set restore [lock_unchanged $before]
 detailed_placement
 restore_status $restore
+restore_status $::frozen_status
 check_placement
 
 # Wires of every net on a new, resized or moved cell are taken out, so that

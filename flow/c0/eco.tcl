@@ -214,6 +214,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_re
 set restore [lock_unchanged $before]
 detailed_placement
 restore_status $restore
+restore_status $::frozen_status
 check_placement
 
 set changed [changed_instances $before]
