@@ -207,7 +207,12 @@ for {set x $strap_m5_offset} {$x < $die_width} {set x [expr {$x + $strap_m5_pitc
 
 place_pins -hor_layers M4 -ver_layers $pin_layer_north -min_distance 4 -min_distance_in_tracks \
   -exclude left:* -exclude right:* -exclude bottom:* {*}$pin_keepout
-grade_step floorplan_pins
+
+# The IO placer puts the north pins by the netlist that they drive, while
+# the chip keeps the pins of the released tops. Each north pin therefore
+# goes back to its place and layer of release 1.3, which every stepping
+# since release 1.0 has kept.
+source flow/acs_station/north_pins.tcl
 
 save_stage floorplan
 report_design_area

@@ -28,7 +28,7 @@ STATION_ENV    := DESIGN=$(STATION) BUILD_DIR=$(STATION_DIR) SDC_FILE=$(STATION_
 # -----------------------------------------------------------------------------
 
 $(STATION_DIR)/floorplan/inputs.sha: $(STATION_NETLIST) $(STATION_VIEWS) FORCE
-	$(call update_stamp,$@,$< $(STATION_VIEWS) $(STATION_SDC) $(STATION_COMMON) flow/acs_station/floorplan.tcl,$(PORT_SETTINGS))
+	$(call update_stamp,$@,$< $(STATION_VIEWS) $(STATION_SDC) $(STATION_COMMON) flow/acs_station/floorplan.tcl flow/acs_station/north_pins.tcl,$(PORT_SETTINGS))
 
 $(STATION_DIR)/floorplan/$(STATION).odb: $(STATION_DIR)/floorplan/inputs.sha
 	$(call layout,flow/acs_station/floorplan.tcl,$(STATION_DIR)/floorplan/floorplan.log,$(STATION_ENV))
@@ -180,3 +180,9 @@ $(STATION_HANDOFF_VIEWS) &: $(STATION_DIR)/views/inputs.sha
 
 .PHONY: views-station
 views-station: $(STATION_HANDOFF_VIEWS)
+
+# The top's north pins of release 1.3, as place_pin commands that every
+# top floorplan runs (generated, committed)
+.PHONY: north-pins
+north-pins: $(STATION_DIR)/c1/$(STATION).def
+	python3 flow/acs_station/north_pins.py --def $< --out flow/acs_station/north_pins.tcl

@@ -38,12 +38,6 @@ $(D0_SOURCE_DIR)/patch.log: $(D0_SOURCE_DIR)/inputs.sha
 .PHONY: d0-sources
 d0-sources: $(D0_SOURCE_DIR)/patch.log
 
-# The top's north pins of release 1.3, as place_pin commands that D0's
-# floorplan runs (generated, committed)
-.PHONY: d0-north-pins
-d0-north-pins: $(STATION_DIR)/c1/$(STATION).def
-	python3 flow/d0/north_pins.py --def $< --out flow/d0/$(STATION)/north_pins.tcl
-
 # =============================================================================
 # Layouts, sign-off and hand-off
 # =============================================================================
