@@ -26,6 +26,7 @@ def main():
     arguments = parser.parse_args()
 
     here = os.path.dirname(os.path.abspath(__file__))
+    no_strap = re.compile(r'no M1 strap inside (\S+)/(\S+) joins the branch')
     os.makedirs(arguments.out, exist_ok=True)
     skip = os.path.join(arguments.out, 'skipped_joins.txt')
     open(skip, 'w').close()
@@ -42,6 +43,21 @@ def main():
             finished = subprocess.run(shlex.split(arguments.router) + [arguments.script], env=environment,
                                       stdout=handle, stderr=subprocess.STDOUT)
         if finished.returncode == 0:
+            # A join that the branch reaches at an access point which no M1
+            # strap inside the pin can tie to C0's wiring is passed over too.
+            merged = subprocess.run([sys.executable, os.path.join(here, 'def_edit.py'), 'final',
+                                     '--def', arguments.def_file, '--mapping', arguments.mapping,
+                                     '--tech-lef', arguments.tech_lef, '--cell-lef', *arguments.cell_lef,
+                                     '--routed', os.path.join(arguments.out, 'routed.def'),
+                                     '--joins', os.path.join(arguments.out, 'joins.json'),
+                                     '--out', os.path.join(arguments.out, 'merge_check.def')],
+                                    stdout=subprocess.DEVNULL, stderr=subprocess.PIPE, text=True)
+            unjoined = no_strap.search(merged.stderr)
+            if merged.returncode != 0 and unjoined:
+                with open(skip, 'a') as handle:
+                    handle.write('%s %s\n' % unjoined.groups())
+                print('route: attempt %d reaches join pin %s/%s where no strap joins C0\'s wiring' % (attempt, *unjoined.groups()))
+                continue
             print('route: attempt %d routed, log %s' % (attempt, log))
             return 0
         text = open(log).read()
