@@ -19,89 +19,89 @@ acs_port,setup_slack_ns,0.01105
 acs_port,synth_cells,52255
 acs_port,timed_endpoints,57868
 acs_port,wire_length_um,572511
-acs_port_b0,bench_cycles,10835
-acs_port_b0,bench_idle_end_ns,6992.9
-acs_port_b0,bench_idle_start_ns,4637.9
-acs_port_b0,bench_ingress_gbps,543.4
-acs_port_b0,bench_read_burst_gbps,474.4
-acs_port_b0,bench_traffic_end_ns,6651.9
-acs_port_b0,bench_traffic_start_ns,3826.4
-acs_port_b0,cell_area_um2,10249
-acs_port_b0,cells_moved_pct,0.0180679
+acs_port_b0,bench_cycles,10803
+acs_port_b0,bench_idle_end_ns,6961.9
+acs_port_b0,bench_idle_start_ns,4606.9
+acs_port_b0,bench_ingress_gbps,543.2
+acs_port_b0,bench_read_burst_gbps,473.6
+acs_port_b0,bench_traffic_end_ns,6621.8
+acs_port_b0,bench_traffic_start_ns,3796.4
+acs_port_b0,cell_area_um2,10301.7
+acs_port_b0,cells_moved_pct,0.0311074
 acs_port_b0,core_area_um2,25388.8
 acs_port_b0,die_area_um2,26154.7
 acs_port_b0,excepted_endpoints,8
 acs_port_b0,exceptions,4
-acs_port_b0,hold_slack_ns,0.005113
+acs_port_b0,hold_slack_ns,0.005463
 acs_port_b0,max_delays_ns,10.941
 acs_port_b0,period_ns,0.941
-acs_port_b0,power_mw,30.7767
-acs_port_b0,setup_slack_ns,0.009036
-acs_port_b0,synth_cells,50919
-acs_port_b0,timed_endpoints,57864
-acs_port_b0,wire_length_um,562116
-acs_port_c0,bench_cycles,10835
-acs_port_c0,bench_idle_end_ns,6992.9
-acs_port_c0,bench_idle_start_ns,4637.9
-acs_port_c0,bench_ingress_gbps,543.4
-acs_port_c0,bench_read_burst_gbps,474.4
-acs_port_c0,bench_traffic_end_ns,6651.9
-acs_port_c0,bench_traffic_start_ns,3826.4
-acs_port_c0,cell_area_um2,10356.1
-acs_port_c0,cells_moved_pct,0.0132124
+acs_port_b0,power_mw,71.9607
+acs_port_b0,setup_slack_ns,0.007752
+acs_port_b0,synth_cells,52255
+acs_port_b0,timed_endpoints,57868
+acs_port_b0,wire_length_um,573342
+acs_port_c0,bench_cycles,10803
+acs_port_c0,bench_idle_end_ns,6961.9
+acs_port_c0,bench_idle_start_ns,4606.9
+acs_port_c0,bench_ingress_gbps,543.2
+acs_port_c0,bench_read_burst_gbps,473.6
+acs_port_c0,bench_traffic_end_ns,6621.8
+acs_port_c0,bench_traffic_start_ns,3796.4
+acs_port_c0,cell_area_um2,10421.5
+acs_port_c0,cells_moved_pct,0.0202775
 acs_port_c0,core_area_um2,25388.8
 acs_port_c0,die_area_um2,26154.7
 acs_port_c0,excepted_endpoints,8
 acs_port_c0,exceptions,4
-acs_port_c0,hold_slack_ns,0.005154
+acs_port_c0,hold_slack_ns,0.005837
 acs_port_c0,max_delays_ns,10.941
 acs_port_c0,period_ns,0.941
-acs_port_c0,power_mw,30.8138
-acs_port_c0,setup_slack_ns,0.005495
-acs_port_c0,synth_cells,51454
-acs_port_c0,timed_endpoints,57988
-acs_port_c0,wire_length_um,570854
-acs_port_d0,bench_cycles,10835
-acs_port_d0,bench_idle_end_ns,6992.9
-acs_port_d0,bench_idle_start_ns,4637.9
-acs_port_d0,bench_ingress_gbps,543.4
-acs_port_d0,bench_read_burst_gbps,474.4
-acs_port_d0,bench_traffic_end_ns,6651.9
-acs_port_d0,bench_traffic_start_ns,3826.4
-acs_port_d0,cell_area_um2,10869.6
-acs_port_d0,cell_power_mw,39.8981
+acs_port_c0,power_mw,72.0608
+acs_port_c0,setup_slack_ns,0.00348
+acs_port_c0,synth_cells,51798
+acs_port_c0,timed_endpoints,57992
+acs_port_c0,wire_length_um,583376
+acs_port_d0,bench_cycles,10803
+acs_port_d0,bench_idle_end_ns,6961.9
+acs_port_d0,bench_idle_start_ns,4606.9
+acs_port_d0,bench_ingress_gbps,543.2
+acs_port_d0,bench_read_burst_gbps,473.6
+acs_port_d0,bench_traffic_end_ns,6621.8
+acs_port_d0,bench_traffic_start_ns,3796.4
+acs_port_d0,cell_area_um2,10460.2
+acs_port_d0,cell_power_mw,39.1847
 acs_port_d0,core_area_um2,25388.8
 acs_port_d0,die_area_um2,26154.7
 acs_port_d0,excepted_endpoints,8
 acs_port_d0,exceptions,4
-acs_port_d0,hold_slack_ns,0.002666
+acs_port_d0,hold_slack_ns,0.003661
 acs_port_d0,max_delays_ns,10.941
 acs_port_d0,period_ns,0.941
-acs_port_d0,power_mw,63.8409
-acs_port_d0,setup_slack_ns,0.021755
-acs_port_d0,synth_cells,51344
-acs_port_d0,timed_endpoints,58032
-acs_port_d0,wire_length_um,599088
-acs_port_g1125,bench_cycles,11100
-acs_port_g1125,bench_idle_end_ns,6630.3
-acs_port_g1125,bench_idle_start_ns,4410.3
-acs_port_g1125,bench_ingress_gbps,575.6
-acs_port_g1125,bench_read_burst_gbps,503.3
-acs_port_g1125,bench_traffic_end_ns,6309.7
-acs_port_g1125,bench_traffic_start_ns,3646.4
-acs_port_g1125,cell_area_um2,10567.9
+acs_port_d0,power_mw,63.1265
+acs_port_d0,setup_slack_ns,0.000621
+acs_port_d0,synth_cells,52119
+acs_port_d0,timed_endpoints,58036
+acs_port_d0,wire_length_um,594147
+acs_port_g1125,bench_cycles,11111
+acs_port_g1125,bench_idle_end_ns,6640.9
+acs_port_g1125,bench_idle_start_ns,4420.9
+acs_port_g1125,bench_ingress_gbps,575.8
+acs_port_g1125,bench_read_burst_gbps,503
+acs_port_g1125,bench_traffic_end_ns,6320.3
+acs_port_g1125,bench_traffic_start_ns,3656.4
+acs_port_g1125,cell_area_um2,10655.6
 acs_port_g1125,core_area_um2,25388.8
 acs_port_g1125,die_area_um2,26154.7
 acs_port_g1125,excepted_endpoints,8
 acs_port_g1125,exceptions,4
-acs_port_g1125,hold_slack_ns,0.000708
+acs_port_g1125,hold_slack_ns,0.00553
 acs_port_g1125,max_delays_ns,10.888
 acs_port_g1125,period_ns,0.888
-acs_port_g1125,power_mw,32.2209
-acs_port_g1125,setup_slack_ns,0.019207
-acs_port_g1125,synth_cells,51345
-acs_port_g1125,timed_endpoints,57864
-acs_port_g1125,wire_length_um,541951
+acs_port_g1125,power_mw,76.6668
+acs_port_g1125,setup_slack_ns,0.010715
+acs_port_g1125,synth_cells,50941
+acs_port_g1125,timed_endpoints,57868
+acs_port_g1125,wire_length_um,547667
 acs_station,bench_cycles,10803
 acs_station,bench_idle_end_ns,6961.9
 acs_station,bench_idle_start_ns,4606.9
