@@ -58,7 +58,9 @@ flop must be placed next to the pin. The station is left what remains of the
 941 ps cycle after 28 ps of setup uncertainty, the chip's budget and the
 output's own budget. The APB reset is derived in the same way from the 10 ns
 period and the 5 ns of ``apb_pready``. The rising edges are released through
-the synchronizers and are only bounded to one cycle of their clock.
+the synchronizers and are only bounded to one cycle of their clock, with the
+same budgets counted from the clock's edge at its source, because the bound
+ignores clock latency.
 
 
 2 Reset Sequence
@@ -342,19 +344,21 @@ u_port2     182.6        110.3
 u_port3     189.4        117.3
 ==========  ===========  ===========
 
-The static IR drop and the power of each level are given in the following
-table (A0, r16). The drop limit of 3 % per rail is shared as 1.5 % for the
-partitions and 1.5 % for the top. Power is at TT over the bench's workload,
-with the SRAMs counted at 3 mW (128 x 64) and 6 mW (256 x 128), so power and
-the drop that follows from it are estimates. The top's power includes its
-four partitions.
+The static IR drop and the power of each level at full load, the bench's
+traffic window, are given in the following table (A0, r29). The drop limit
+of 3 % per rail is shared as 1.5 % for the partitions and 1.5 % for the top.
+Power is at TT, with the SRAMs counted at 3 mW (128 x 64) and 6 mW
+(256 x 128), so power and the drop that follows from it are estimates. The
+top's power includes its four partitions. Over the whole workload run, which
+also holds reset, the table clear, the programming and the drain, the power
+is less than half as much.
 
 =====================  ==============  ==============  ==============
 Figure                 Partition       Top             Sum
 =====================  ==============  ==============  ==============
-IR drop, VDD           0.29 %          1.22 %          1.51 %
-IR drop, VSS           0.29 %          1.16 %          1.44 %
-Power, workload        30.7 mW         164.0 mW        164.0 mW
+IR drop, VDD           0.45 %          1.00 %          1.45 %
+IR drop, VSS           0.53 %          0.94 %          1.47 %
+Power, traffic window  71.7 mW         334.4 mW        334.4 mW
 =====================  ==============  ==============  ==============
 
 B0 is an ECO on the routed A0 databases of both levels (runs/r17). The
