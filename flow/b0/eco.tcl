@@ -89,12 +89,14 @@ set before [placement_snapshot]
 # transitions about 1.5 times those of the flow (118 ps against 77 ps on a
 # 120 um net), and no cell can go between their repeaters. Where the flow
 # already reads over 55 % of the limit on such a net, its buffer takes the
-# strongest drive, which leaves less of the transition to the wire.
+# strongest drive, which leaves less of the transition to the wire. The
+# second round looks again, because the first round's repair can size a
+# load up behind such a net.
 set strong_net_um     100.0
 set strong_slew_share 0.55
 set slew_limit        110.0
 set strong_buffer     BUFx24_ASAP7_75t_SL
-if {$round == 1 && [string match {*M7*} $signal_layers]} {
+if {[string match {*M7*} $signal_layers]} {
   set strengthened [strengthen_long_net_drivers $strong_net_um $strong_slew_share $slew_limit $strong_buffer]
   puts "b0: $strengthened drivers of long nets take $strong_buffer"
 }
