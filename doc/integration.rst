@@ -420,22 +420,23 @@ u_port2     219.2        142.6
 u_port3     218.3        145.1
 ==========  ===========  ===========
 
-The static IR drop and the power of each level at the grade are given in
-the following table (r19). The SRAM power is counted at 3.18 mW
-(128 x 64) and 6.36 mW (256 x 128), scaled with the clock, so power and
-the drop that follows from it are estimates. The top's power includes its
-four partitions. Each level stays under its share of 1.5 % per rail.
+The static IR drop and the power of each level at the grade, at full load
+in the bench's traffic window, are given in the following table (r29). The
+SRAM power is counted at 3.18 mW (128 x 64) and 6.36 mW (256 x 128), scaled
+with the clock, so power and the drop that follows from it are estimates.
+The top's power includes its four partitions. Each level stays under its
+share of 1.5 % per rail.
 
 =====================  ==============  ==============  ==============
 Figure                 Partition       Top             Sum
 =====================  ==============  ==============  ==============
-IR drop, VDD           0.35 %          1.28 %          1.63 %
-IR drop, VSS           0.41 %          1.21 %          1.62 %
-Power, workload        32.2 mW         172.7 mW        172.7 mW
+IR drop, VDD           0.48 %          1.06 %          1.54 %
+IR drop, VSS           0.54 %          0.99 %          1.53 %
+Power, traffic window  76.7 mW         357.3 mW        357.3 mW
 =====================  ==============  ==============  ==============
 
-Standard-cell power idle is 1.08 % of full load in the partition and
-2.32 % in the station (``make idle-power`` at 0.888 ns, r19).
+Standard-cell power idle is 0.97 % of full load in the partition and
+2.15 % in the station (``make idle-power`` at 0.888 ns, r29).
 
 Open items of the grade:
 

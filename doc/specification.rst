@@ -1419,28 +1419,31 @@ C2 notice lanes and record  ``drop_notice``, ``event_reason`` and    loaded only
 18.4 Layout
 -----------
 
-Both levels are laid out from the D0 netlists with the A0 floorplan,
-outline, macro places, pins and power grid, at the A0 period with B0's
-10 ps of hold uncertainty and 110 ps of data transition from the first
-run, as the speed grade was. The partition's ingress inputs allow 6 ps of
-data ahead of the mean clock for hold, and its scan chain ends leave 640
-and 660 ps outside it in functional mode, both as at the grade (Section
-15), in place of A0's 20 ps and 30 %. With ideal clocks at placement each new gate's clock
-pin would arrive with its registers', so the gate's lead over them, taken as
-40 ps, is set as an earlier clock at its pin, and the enables are judged
-again after the tree with propagated clocks. The top takes the grade's
-clock reference rule, and its record buffers stay where the tree builder
-puts them (runs/r27 gives the branch rules that were tried). The IO placer
-follows the netlist, so the top's 171 north-edge pins are put back at the
-places and layers of release 1.3 after it, from a command list generated
-from C1's DEF. Spares at 1 % of each level's logic cells are placed as in
-C0 (Section 16.3), and spare flops join no chain until an ECO uses them.
+Both levels are laid out from the D0 netlists with the A0 floorplan, outline,
+macro places, pins and power grid, at the A0 period with B0's 10 ps of hold
+uncertainty and 110 ps of data transition from the first run, as the speed
+grade was. The partition's ingress inputs allow 6 ps of data ahead of the mean
+clock for hold, and its scan chain ends leave 640 and 660 ps outside it in
+functional mode, both as at the grade (Section 15), in place of A0's 20 ps and
+30 %. The partition is placed and repaired to A0's transition limit and then
+repaired to B0's on the settled cells, its clock gates are held at the centre
+of their registers, where the tree builder puts them, and cells with setup
+slack to spare take a smaller drive on global routes. With ideal clocks at
+placement each new gate's clock pin would arrive with its registers', so the
+gate's lead over them, taken as 130 ps as measured after the tree, is set as
+an earlier clock at its pin, and the enables are judged again after the tree
+with propagated clocks. The top takes the grade's clock reference rule, and
+its record buffers stay where the tree builder puts them (runs/r27 gives the
+branch rules that were tried). The top's 171 north-edge pins are put back at
+the places and layers of release 1.3 after the IO placer, as in every top
+floorplan. Spares at 1 % of each level's logic cells are placed as in C0
+(Section 16.3), and spare flops join no chain until an ECO uses them.
 
 At full load the top's grid drops more than at the whole run's mean,
 because the partitions draw about twice their mean there. Sign-off judges
-static IR drop at the power of its window, so D0, whose window is the
-traffic, is the first stepping whose drop is judged at full load
-(runs/r27).
+static IR drop at the power of its window, the traffic window at every
+stepping, on the top grid of Section 10 with its M7 pair over the
+partitions' middle (runs/r29).
 
 18.5 Sources and Verification
 -----------------------------
