@@ -784,7 +784,10 @@ under 14 um, so the floorplan script places the taps in channel rows. The port
 buses run straight from the die edges through the top's port buffers in the
 west and east channels to the partition pins, at the height of each
 partition. Wires between the strip and the partitions' north edges run on M7
-over the partitions, with repeaters in the channels.
+over the partitions, with repeaters in the channels. The IO placer puts the
+APB, log, clock, reset and scan pins on the north edge by the netlist that
+they drive, and the floorplan then moves each back to its place and layer
+of release 1.3, so a new layout of any stepping keeps the chip's pins.
 
 
 12 Budgets
