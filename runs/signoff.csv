@@ -109,40 +109,40 @@ acs_station,bench_ingress_gbps,543.2
 acs_station,bench_read_burst_gbps,473.6
 acs_station,bench_traffic_end_ns,6621.8
 acs_station,bench_traffic_start_ns,3796.4
-acs_station,cell_area_um2,2316.31
+acs_station,cell_area_um2,2267.92
 acs_station,core_area_um2,155705
 acs_station,die_area_um2,155725
 acs_station,excepted_endpoints,356
 acs_station,exceptions,10
-acs_station,hold_slack_ns,0.002285
+acs_station,hold_slack_ns,0.002169
 acs_station,max_delays_ns,10.941
 acs_station,period_ns,0.941
-acs_station,power_mw,334.728
-acs_station,setup_slack_ns,0.080285
+acs_station,power_mw,334.397
+acs_station,setup_slack_ns,0.083808
 acs_station,synth_cells,6360
 acs_station,timed_endpoints,21478
-acs_station,wire_length_um,384905
-acs_station_b0,bench_cycles,10835
-acs_station_b0,bench_idle_end_ns,6992.9
-acs_station_b0,bench_idle_start_ns,4637.9
-acs_station_b0,bench_ingress_gbps,543.4
-acs_station_b0,bench_read_burst_gbps,474.4
-acs_station_b0,bench_traffic_end_ns,6651.9
-acs_station_b0,bench_traffic_start_ns,3826.4
-acs_station_b0,cell_area_um2,2277.41
-acs_station_b0,cells_moved_pct,0.0705563
+acs_station,wire_length_um,392907
+acs_station_b0,bench_cycles,10803
+acs_station_b0,bench_idle_end_ns,6961.9
+acs_station_b0,bench_idle_start_ns,4606.9
+acs_station_b0,bench_ingress_gbps,543.2
+acs_station_b0,bench_read_burst_gbps,473.6
+acs_station_b0,bench_traffic_end_ns,6621.8
+acs_station_b0,bench_traffic_start_ns,3796.4
+acs_station_b0,cell_area_um2,2273.46
+acs_station_b0,cells_moved_pct,0.12987
 acs_station_b0,core_area_um2,155705
 acs_station_b0,die_area_um2,155725
 acs_station_b0,excepted_endpoints,356
 acs_station_b0,exceptions,10
-acs_station_b0,hold_slack_ns,0.001477
+acs_station_b0,hold_slack_ns,0.000156
 acs_station_b0,max_delays_ns,10.941
 acs_station_b0,period_ns,0.941
-acs_station_b0,power_mw,164.35
-acs_station_b0,setup_slack_ns,0.018222
-acs_station_b0,synth_cells,6467
-acs_station_b0,timed_endpoints,21474
-acs_station_b0,wire_length_um,390792
+acs_station_b0,power_mw,335.332
+acs_station_b0,setup_slack_ns,0.076843
+acs_station_b0,synth_cells,6360
+acs_station_b0,timed_endpoints,21478
+acs_station_b0,wire_length_um,392924
 acs_station_c0,bench_cycles,10835
 acs_station_c0,bench_idle_end_ns,6992.9
 acs_station_c0,bench_idle_start_ns,4637.9
@@ -185,44 +185,44 @@ acs_station_c1,setup_slack_ns,0.018885
 acs_station_c1,synth_cells,6466
 acs_station_c1,timed_endpoints,21474
 acs_station_c1,wire_length_um,390951
-acs_station_d0,bench_cycles,10835
-acs_station_d0,bench_idle_end_ns,6992.9
-acs_station_d0,bench_idle_start_ns,4637.9
-acs_station_d0,bench_ingress_gbps,543.4
-acs_station_d0,bench_read_burst_gbps,474.4
-acs_station_d0,bench_traffic_end_ns,6651.9
-acs_station_d0,bench_traffic_start_ns,3826.4
-acs_station_d0,cell_area_um2,2497.04
-acs_station_d0,cell_power_mw,6.70715
+acs_station_d0,bench_cycles,10803
+acs_station_d0,bench_idle_end_ns,6961.9
+acs_station_d0,bench_idle_start_ns,4606.9
+acs_station_d0,bench_ingress_gbps,543.2
+acs_station_d0,bench_read_burst_gbps,473.6
+acs_station_d0,bench_traffic_end_ns,6621.8
+acs_station_d0,bench_traffic_start_ns,3796.4
+acs_station_d0,cell_area_um2,2607.01
+acs_station_d0,cell_power_mw,7.03969
 acs_station_d0,core_area_um2,155705
 acs_station_d0,die_area_um2,155725
 acs_station_d0,excepted_endpoints,356
 acs_station_d0,exceptions,10
-acs_station_d0,hold_slack_ns,0.003576
+acs_station_d0,hold_slack_ns,0.003542
 acs_station_d0,max_delays_ns,10.941
 acs_station_d0,period_ns,0.941
-acs_station_d0,power_mw,301.97
-acs_station_d0,setup_slack_ns,0.05603
-acs_station_d0,synth_cells,6477
-acs_station_d0,timed_endpoints,21504
-acs_station_d0,wire_length_um,382232
-acs_station_g1125,bench_cycles,11100
-acs_station_g1125,bench_idle_end_ns,6630.3
-acs_station_g1125,bench_idle_start_ns,4410.3
-acs_station_g1125,bench_ingress_gbps,575.6
-acs_station_g1125,bench_read_burst_gbps,503.3
-acs_station_g1125,bench_traffic_end_ns,6309.7
-acs_station_g1125,bench_traffic_start_ns,3646.4
-acs_station_g1125,cell_area_um2,2594.06
+acs_station_d0,power_mw,299.425
+acs_station_d0,setup_slack_ns,0.040581
+acs_station_d0,synth_cells,6419
+acs_station_d0,timed_endpoints,21508
+acs_station_d0,wire_length_um,407180
+acs_station_g1125,bench_cycles,11111
+acs_station_g1125,bench_idle_end_ns,6640.9
+acs_station_g1125,bench_idle_start_ns,4420.9
+acs_station_g1125,bench_ingress_gbps,575.8
+acs_station_g1125,bench_read_burst_gbps,503
+acs_station_g1125,bench_traffic_end_ns,6320.3
+acs_station_g1125,bench_traffic_start_ns,3656.4
+acs_station_g1125,cell_area_um2,2553.15
 acs_station_g1125,core_area_um2,155705
 acs_station_g1125,die_area_um2,155725
 acs_station_g1125,excepted_endpoints,356
 acs_station_g1125,exceptions,10
-acs_station_g1125,hold_slack_ns,0.000125
+acs_station_g1125,hold_slack_ns,0.003428
 acs_station_g1125,max_delays_ns,10.888
 acs_station_g1125,period_ns,0.888
-acs_station_g1125,power_mw,172.745
-acs_station_g1125,setup_slack_ns,0.028114
-acs_station_g1125,synth_cells,6493
-acs_station_g1125,timed_endpoints,21474
-acs_station_g1125,wire_length_um,408884
+acs_station_g1125,power_mw,357.265
+acs_station_g1125,setup_slack_ns,0.000972
+acs_station_g1125,synth_cells,6409
+acs_station_g1125,timed_endpoints,21478
+acs_station_g1125,wire_length_um,407802
