@@ -561,8 +561,9 @@ levels in ``build/d0``, and ``make revision-d0`` the sign-off, the own
 checks and the hand-off package in ``build/d0/handoff/d0``.
 
 Full-load power is measured over the bench's traffic window. The
-partition's standard cells draw 39.90 mW there against C1's 47.27 mW
-(84.4 %), and the top's 6.71 mW against 7.47 mW (89.7 %), per runs/r27.
+partition's standard cells draw 39.18 mW there against C1's 47.27 mW
+(82.9 %), and the top's 7.04 mW against 7.47 mW (94.2 %, above D0's goal of
+90 %), per runs/r29.
 A partition's ``drop_notice`` and ``event_reason`` outputs may keep an
 old value while their valids are 0 where C1 would show a new one, which
 the interface already allows (Cascabel-ACS Station Interface, Section 2).
@@ -588,22 +589,22 @@ This section lists what is closed and open in each revision.
   run and the top by its C1 run. The run also built C1's hand-off package
   and rebuilt the layouts of releases 1.0, 1.1 and 1.2 with their DEF
   checksums.
-* D0 (Section 14) is laid out and was run through sign-off at both levels
-  (runs/r27) but is not released. The partition gives SIGNOFF PASS. At the
-  top the static IR drop at full load, 2.54 % of VDD against the top's
-  1.5 % share, is open: sign-off judges the drop at the power of its
-  window, and D0's window is the traffic, where the partitions draw about
-  twice their whole-run mean. The released layouts share the same top
-  grid and were judged at the whole run's mean power (1.22 % in C1). Their
-  drop at full load was not measured, but C1's partitions draw more there
-  than D0's (71.2 against 63.8 mW, runs/r26 and r27), so the chip's power
-  plan should not count on less than D0's figure for any stepping.
-* A0 is signed off (runs/r16, repeated in r18). Both levels give SIGNOFF
-  PASS on the frozen outline (partition die 253.584 x 103.140 um, top die
-  276.624 x 562.950 um), and the project's own checks pass, flat timing
-  included.
-* B0 is signed off (runs/r17, repeated in r18). The record gives what the
-  ECO changed at each level and what is still open.
+* The repairs after release 1.3 change the RTL of every stepping, so each
+  was laid out again (runs/r29, layouts of commit 44dcc8b): A0 and g1125
+  from synthesis, B0, C0 and C1 as their ECOs on the new databases, and D0
+  anew. Every partition gives SIGNOFF PASS, and so do the tops of A0 and
+  g1125. The B0 top fails one transition item at one pin (123.4 ps against
+  110 ps), and the D0 top fails its cell-power goal and one transition
+  (111.2 ps), all listed in the project's open items; the C0 and C1 tops
+  were not signed off again on their final layouts. Power and static IR drop
+  are judged at full load, the bench's traffic window, at every stepping.
+  Every level that sign-off ran on stays under its 1.5 % share per rail on
+  the top grid with one M7 pair over the partitions' middle (A0: 0.45 % and
+  1.00 % of VDD). Release 1.4 is not yet made.
+* The outlines are those of release 1.0 (partition die 253.584 x
+  103.140 um, top die 276.624 x 562.950 um), and every top puts its north
+  pins at their places of release 1.3, so the chip's floorplan and routing
+  to the station do not change.
 * ``HEADER_SLOTS`` is 4. Three slots would come nearer the cell estimate but
   cannot hold the latency rule with table writes, so the partition stays at
   about 1.9 times its estimate.
@@ -612,16 +613,18 @@ This section lists what is closed and open in each revision.
 * The falling edges of both resets are timed with the budgets of Section 1
   by ``make reset-edge``, one of the own checks of every stepping, because
   sign-off's timing leaves the timer's preset and clear arcs off and so
-  stops at each synchronizer's clear pin. The A0 layouts do not meet the
-  budget of ``rst_n``. At SS the top misses ``egress0_valid`` by 739 ps and
-  even ``ingress3_ready``, on the partition nearest the pin, by 259 ps, and
-  the partition alone misses ``table_ready`` by 461 ps with 300 ps at its
-  pin (the chip's 100 ps and 200 ps for the top's wire). The reset runs
-  460 um from the north pin to ``u_port0`` and 110 um inside it to the
-  synchronizer beside the clock root, and from the clear about 230 um more
-  to the east edge. The promise of the Cascabel-ACS Station Interface,
-  Sections 7.1 and 7.3, therefore holds at A0 only over two cycles, with
-  202 ps to spare. ``apb_pready`` meets its budget by 693 ps.
+  stops at each synchronizer's clear pin. No stepping meets the budget of
+  ``rst_n``. At SS the A0 top misses ``egress0_valid`` by 706 ps and the A0
+  partition alone misses ``table_ready`` by 427 ps with 300 ps at its pin
+  (the chip's 100 ps and 200 ps for the top's wire); the other steppings
+  miss by 412 to 555 ps in the partition and 689 to 910 ps at the top
+  (runs/r29). The reset runs about 460 um from the north pin to
+  ``u_port0`` and on to the synchronizer beside the clock root, and from
+  the clear about 230 um more to the east edge. The promise of the
+  Cascabel-ACS Station Interface, Sections 7.1 and 7.3, is therefore not
+  met in one cycle. The release of ``rst_n`` is bounded to one cycle and
+  met in flat timing at every stepping but g1125, where it misses port 0's
+  synchronizer by 34.6 ps (runs/r29).
 * Open hazard for the chip's bus and software in A0, B0 and g1125, closed in
   C0 and C1 (Sections 12 and 13): a table write (TABLE word 1)
   to a port whose egress buffer the crossbar holds full waits for that port,

@@ -62,6 +62,17 @@ r26    b966836  acs_port     C0 power         n/a       n/a       n/a   n/a     
 r26    b966836  acs_station  C1 power         n/a       n/a       n/a   n/a       n/a   155,705 core
 r27    40e45fd  acs_port     D0, sign-off     +21.8     0         +2.7  0         0     25,389 core
 r27    40e45fd  acs_station  D0, sign-off     +56.0     0         +3.6  0         0     155,705 core
+r28    f32c365  acs_port     A0, sign-off     +1.7      0         n/m   0         0     25,389 core
+r28    f32c365  acs_station  A0, sign-off     +17.8     0         +2.9  0         0     155,705 core
+r29    44dcc8b  acs_port     A0, sign-off     +11.1     0         +5.7  0         0     25,389 core
+r29    44dcc8b  acs_station  A0, sign-off     +83.8     0         +2.2  0         0     155,705 core
+r29    44dcc8b  acs_port     B0, sign-off     +7.8      0         +5.5  0         0     25,389 core
+r29    44dcc8b  acs_station  B0, sign-off     +76.8     0         +0.2  0         0     155,705 core
+r29    44dcc8b  acs_port     g1125, sign-off  +10.7     0         +5.5  0         0     25,389 core
+r29    44dcc8b  acs_station  g1125, sign-off  +1.0      0         +3.4  0         0     155,705 core
+r29    44dcc8b  acs_port     C0, sign-off     +3.5      0         +5.8  0         0     25,389 core
+r29    44dcc8b  acs_port     D0, sign-off     +0.6      0         +3.7  0         0     25,389 core
+r29    44dcc8b  acs_station  D0, sign-off     +40.6     0         +3.5  0         0     155,705 core
 =====  =======  ===========  ===============  ========  ========  ====  ========  ====  ===========
 
 The r03 figure is the scan group, which the layout constraints time at the

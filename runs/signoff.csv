@@ -129,20 +129,20 @@ acs_station_b0,bench_ingress_gbps,543.2
 acs_station_b0,bench_read_burst_gbps,473.6
 acs_station_b0,bench_traffic_end_ns,6621.8
 acs_station_b0,bench_traffic_start_ns,3796.4
-acs_station_b0,cell_area_um2,2273.46
-acs_station_b0,cells_moved_pct,0.12987
+acs_station_b0,cell_area_um2,2275.21
+acs_station_b0,cells_moved_pct,0.14681
 acs_station_b0,core_area_um2,155705
 acs_station_b0,die_area_um2,155725
 acs_station_b0,excepted_endpoints,356
 acs_station_b0,exceptions,10
-acs_station_b0,hold_slack_ns,0.000156
+acs_station_b0,hold_slack_ns,0.000157
 acs_station_b0,max_delays_ns,10.941
 acs_station_b0,period_ns,0.941
-acs_station_b0,power_mw,335.332
-acs_station_b0,setup_slack_ns,0.076843
+acs_station_b0,power_mw,47.4909
+acs_station_b0,setup_slack_ns,0.07682
 acs_station_b0,synth_cells,6360
 acs_station_b0,timed_endpoints,21478
-acs_station_b0,wire_length_um,392924
+acs_station_b0,wire_length_um,392933
 acs_station_c0,bench_cycles,10835
 acs_station_c0,bench_idle_end_ns,6992.9
 acs_station_c0,bench_idle_start_ns,4637.9
