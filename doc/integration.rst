@@ -595,8 +595,10 @@ This section lists what is closed and open in each revision.
   anew. Every partition gives SIGNOFF PASS, and so do the tops of A0 and
   g1125. The B0 top fails one transition item at one pin (123.4 ps against
   110 ps), and the D0 top fails its cell-power goal and one transition
-  (111.2 ps), all listed in the project's open items; the C0 and C1 tops
-  were not signed off again on their final layouts. Power and static IR drop
+  (111.2 ps), and the C0 top fails the B0 top's pin and a minimum period
+  0.64 ps over the cycle from its partition's timing view, all listed in the
+  project's open items; the C1 top was not signed off again on its final
+  layout. Power and static IR drop
   are judged at full load, the bench's traffic window, at every stepping.
   Every level that sign-off ran on stays under its 1.5 % share per rail on
   the top grid with one M7 pair over the partitions' middle (A0: 0.45 % and

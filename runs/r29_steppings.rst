@@ -53,7 +53,7 @@ B0        acs_station   FAIL       +76.8      +0.2      47.5       1.00
 g1125     acs_port      PASS       +10.7      +5.5      76.7       0.48
 g1125     acs_station   PASS       +1.0       +3.4      357.3      1.06
 C0        acs_port      PASS       +3.5       +5.8      72.1       0.43
-C0        acs_station   not run
+C0        acs_station   FAIL       +13.0      +0.2      335.7      1.00
 C1        acs_station   not run
 D0        acs_port      PASS       +0.6       +3.7      63.1       0.43
 D0        acs_station   FAIL       +40.6      +3.5      299.4      1.00
@@ -70,6 +70,7 @@ The following lines come from the runs' last lines.
   SIGNOFF PASS acs_port_g1125: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS acs_station_g1125: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
   SIGNOFF PASS acs_port_c0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF FAIL acs_station_c0 (not signed off): 28 passed; failed: slack, electrical; not applicable: antenna, rebuilt, faults, record
   SIGNOFF PASS acs_port_d0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF FAIL acs_station_d0 (not signed off): 27 passed; failed: electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
 
@@ -90,7 +91,9 @@ round had sized up; the second round now strengthens such drivers again
 another pin, rebuffer18308/A, with 123.4 ps, behind a buffer that the second
 round's repair inserted after its strengthening. That change also streamed
 the B0 and C0 partitions' GDS files again from byte-identical DEFs, so the
-tops' levels item finds no partition run on those files. The C1 top was not
+B0 top's levels item finds no partition run on its file. The C0 top fails
+the same pin and a minimum period 0.64 ps over 0.941 ns from its partition's
+timing view, on the path of the C0 flat-timing miss. The C1 top was not
 signed off again.
 
 The own checks pass at every stepping but these, listed in

@@ -71,6 +71,7 @@ r29    44dcc8b  acs_station  B0, sign-off     +76.8     0         +0.2  0       
 r29    44dcc8b  acs_port     g1125, sign-off  +10.7     0         +5.5  0         0     25,389 core
 r29    44dcc8b  acs_station  g1125, sign-off  +1.0      0         +3.4  0         0     155,705 core
 r29    44dcc8b  acs_port     C0, sign-off     +3.5      0         +5.8  0         0     25,389 core
+r29    44dcc8b  acs_station  C0, sign-off     +13.0     0         +0.2  0         0     155,705 core
 r29    44dcc8b  acs_port     D0, sign-off     +0.6      0         +3.7  0         0     25,389 core
 r29    44dcc8b  acs_station  D0, sign-off     +40.6     0         +3.5  0         0     155,705 core
 =====  =======  ===========  ===============  ========  ========  ====  ========  ====  ===========

@@ -143,27 +143,27 @@ acs_station_b0,setup_slack_ns,0.07682
 acs_station_b0,synth_cells,6360
 acs_station_b0,timed_endpoints,21478
 acs_station_b0,wire_length_um,392933
-acs_station_c0,bench_cycles,10835
-acs_station_c0,bench_idle_end_ns,6992.9
-acs_station_c0,bench_idle_start_ns,4637.9
-acs_station_c0,bench_ingress_gbps,543.4
-acs_station_c0,bench_read_burst_gbps,474.4
-acs_station_c0,bench_traffic_end_ns,6651.9
-acs_station_c0,bench_traffic_start_ns,3826.4
-acs_station_c0,cell_area_um2,2300.78
+acs_station_c0,bench_cycles,10803
+acs_station_c0,bench_idle_end_ns,6961.9
+acs_station_c0,bench_idle_start_ns,4606.9
+acs_station_c0,bench_ingress_gbps,543.2
+acs_station_c0,bench_read_burst_gbps,473.6
+acs_station_c0,bench_traffic_end_ns,6621.8
+acs_station_c0,bench_traffic_start_ns,3796.4
+acs_station_c0,cell_area_um2,2297.69
 acs_station_c0,cells_moved_pct,0
 acs_station_c0,core_area_um2,155705
 acs_station_c0,die_area_um2,155725
 acs_station_c0,excepted_endpoints,356
 acs_station_c0,exceptions,10
-acs_station_c0,hold_slack_ns,0.001477
+acs_station_c0,hold_slack_ns,0.000157
 acs_station_c0,max_delays_ns,10.941
 acs_station_c0,period_ns,0.941
-acs_station_c0,power_mw,164.498
-acs_station_c0,setup_slack_ns,0.018885
-acs_station_c0,synth_cells,6467
-acs_station_c0,timed_endpoints,21474
-acs_station_c0,wire_length_um,390865
+acs_station_c0,power_mw,335.734
+acs_station_c0,setup_slack_ns,0.01304
+acs_station_c0,synth_cells,6360
+acs_station_c0,timed_endpoints,21478
+acs_station_c0,wire_length_um,393014
 acs_station_c1,bench_cycles,10835
 acs_station_c1,bench_idle_end_ns,6992.9
 acs_station_c1,bench_idle_start_ns,4637.9
