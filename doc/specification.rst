@@ -338,6 +338,7 @@ Tag              DW1[13:0], with EP in DW1[15]
 Completer ID     DW2[31:16] of Cpl, CplD, CplLk and CplDLk
 AT[1:0]          bits 1:0 of the last header-base DW of a memory request (DW2 or DW3)
 OHC-A            first DW after the header base, present when OHC[0] = 1
+                 and the group is not malformed
 PASID            OHC-A[19:0]
 PV               OHC-A[20], PASID valid
 PMR              OHC-A[21], privileged mode requested
