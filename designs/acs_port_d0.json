@@ -55,7 +55,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/throttle/wait_term.txt"
+      "tests/cases/throttle/wait_term.txt",
+      "tests/cases/throttle/stall_charge.txt"
     ],
     "seconds": 13,
     "instance": "dut.u_port0",
@@ -65,7 +66,7 @@
       "+test=backpressure",
       "+test=small_tlp",
       "+test=ingress_gaps,wake_short_idle,wake_sparse",
-      "+test=throttle_case +stream=tests/cases/throttle/wait_term.txt",
+      "+test=throttle_case,stall_case +stream=tests/cases/throttle/wait_term.txt +stall_stream=tests/cases/throttle/stall_charge.txt",
       "+test=table_writes,window_move,stall_write",
       "+test=core_reset",
       "+test=apb_reset,cut_write,reset_edge",

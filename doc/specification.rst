@@ -894,11 +894,19 @@ Run                Content
 ``throttle_case``  the stream of ``tests/cases/throttle/wait_term.txt``, which
                    the throttle search found, with every qf accepted in the
                    cycle that the throttle rule of Section 3.3 gives
+``stall_case``     the stream of ``tests/cases/throttle/stall_charge.txt``,
+                   which the search with egress stalls found against a 5S
+                   budget for a qf accepted in a cycle in which the stages
+                   stop, with ``egress_ready`` low in the cycles that it
+                   gives and every qf accepted as in ``throttle_case``
 ``table_writes``   writes in mid-traffic, to the entry in use under back-pressure,
                    to an idle port with its root gate closed, and into sparse
-                   traffic, where every qf must keep the nominal 10 cycles, and
+                   traffic, where every qf must keep the nominal 10 cycles,
                    (``window_move``) an entry moved between PASID windows
-                   under traffic
+                   under traffic, and (``stall_write``) a one- or two-cycle
+                   egress stall at every core-cycle offset of a write under
+                   read bursts, during which port 0 must take at least
+                   424.8 Gb/s (90 % of 472 Gb/s)
 ``core_reset``     ``rst_n`` alone in mid-traffic and inside a TLP, resets one
                    edge apart across a notice cycle, a reset while every root
                    gate is closed, access in the first cycle after the reset

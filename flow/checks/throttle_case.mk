@@ -13,9 +13,19 @@ THROTTLE_CASE_STREAM := tests/cases/throttle/wait_term.txt
 
 # The stream breaks the latency rule once the throttle drops its charge for
 # a qf that waits at HX with BR empty, given one table-write bubble. The
-# search offers only the qfs that a link layer can send. It takes about 15
-# minutes and 4.5 GB.
+# search offers only the qfs that a link layer can send. It takes about 9
+# minutes and 4.6 GB.
 THROTTLE_CASE_SEARCH := 4 24 2 4 5 6 28 5 0
+
+# The stall stream breaks the latency rule under the previous stall charge
+# (5S for a qf taken in a cycle in which the stages stop), given one bubble.
+# The search starts from twelve cycles of one-group qfs, which fill TA to
+# ER, and then offers link-layer qfs of one, five and six groups. It takes
+# about 5 minutes and 5 GB. The bubble comes after a cycle in which HX
+# assigns no slot, where a pending write enters TA, so no table write can
+# place it there and the bench plays the stream without it.
+STALL_CASE_STREAM := tests/cases/throttle/stall_charge.txt
+STALL_CASE_SEARCH := --stall=charge --fill=12 --early --groups=156 4 24 2 4 5 6 28 5 4
 
 # The mutant holds br_held_next at 1 inside '~br_held_next' of the slot count.
 THROTTLE_CASE_TERM   := ~br_held_next)
@@ -44,6 +54,20 @@ throttle-case-stream: $(THROTTLE_SEARCH)
 	@diff $(THROTTLE_CASE_STREAM) $(THROTTLE_CASE_DIR)/wait_term.cmp || \
 	  { echo "FAIL throttle-case-stream: $(THROTTLE_CASE_STREAM) differs from the search"; exit 1; }
 	@echo "PASS throttle-case-stream"
+
+.PHONY: stall-case-stream
+stall-case-stream: $(THROTTLE_SEARCH)
+	@mkdir -p $(THROTTLE_CASE_DIR)
+	@status=0; $(THROTTLE_SEARCH) $(STALL_CASE_SEARCH) $(THROTTLE_CASE_DIR)/stall_charge.txt \
+	  > $(THROTTLE_CASE_DIR)/stall_search.txt 2> $(THROTTLE_CASE_DIR)/stall_search.log || status=$$?; \
+	  cat $(THROTTLE_CASE_DIR)/stall_search.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q VIOLATION $(THROTTLE_CASE_DIR)/stall_search.txt; then \
+	    echo "FAIL stall-case-stream: the search found no violation (exit $$status)"; exit 1; fi
+	@sed 's#throttle_search .* $(THROTTLE_CASE_DIR)/stall_charge.txt#throttle_search $(STALL_CASE_SEARCH) $(STALL_CASE_STREAM)#' \
+	  $(THROTTLE_CASE_DIR)/stall_charge.txt > $(THROTTLE_CASE_DIR)/stall_charge.cmp
+	@diff $(STALL_CASE_STREAM) $(THROTTLE_CASE_DIR)/stall_charge.cmp || \
+	  { echo "FAIL stall-case-stream: $(STALL_CASE_STREAM) differs from the search"; exit 1; }
+	@echo "PASS stall-case-stream"
 
 # -----------------------------------------------------------------------------
 # Directed runs
