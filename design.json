@@ -15,6 +15,7 @@
     "rtl/header_extract.sv",
     "rtl/ingress_buffer.sv",
     "rtl/length_decode.sv",
+    "rtl/type_size.sv",
     "rtl/port_front.sv",
     "rtl/qf_delay.sv",
     "rtl/sram_128x64.sv",
@@ -81,7 +82,7 @@
       "+test=core_reset",
       "+test=apb_reset,cut_write,reset_edge",
       "+test=log_overflow",
-      "+test=drop_reasons,trailer_size,type_sizes",
+      "+test=drop_reasons,trailer_size,type_sizes,reserved_sizes",
       "+test=idle"
     ]
   },

@@ -15,6 +15,7 @@
     "build/c0/src/rtl/header_extract.sv",
     "build/c0/src/rtl/ingress_buffer.sv",
     "build/c0/src/rtl/length_decode.sv",
+    "build/c0/src/rtl/type_size.sv",
     "build/c0/src/rtl/port_front.sv",
     "build/c0/src/rtl/qf_delay.sv",
     "build/c0/src/rtl/sram_128x64.sv",
@@ -71,7 +72,7 @@
       "+test=core_reset",
       "+test=apb_reset,cut_write,reset_edge",
       "+test=log_overflow",
-      "+test=drop_reasons,trailer_size,type_sizes",
+      "+test=drop_reasons,trailer_size,type_sizes,reserved_sizes",
       "+test=idle"
     ]
   },

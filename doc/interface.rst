@@ -170,6 +170,9 @@ Bits     Field               Filled by
 255:224  timestamp           top, TIMESTAMP in the cycle the log is written
 =======  ==================  ===============================================
 
+The header base field holds DW0 to DW3 of a base of 4 to 7 DW, which only
+reserved Types have beyond 4 DW.
+
 The record leaves in two beats on consecutive cycles. Beat 0 carries bits
 127:0 with ``log_last`` = 0, and beat 1 carries bits 255:128 with
 ``log_last`` = 1. ``log_valid`` is high for the two beat cycles only. The

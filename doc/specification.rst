@@ -245,12 +245,11 @@ Bits   Field       Use
 9:0    Length      data length in DW, 0 means 1024
 =====  ==========  ============================================
 
-For every Type with bit 7 clear other than the NOP, the base specification
-gives the size of the header base and whether data follows, reserved values
-included. Type[5] selects a 4-DW base instead of a 3-DW one, and Type[6] adds
-Length DW of data. The Type values that the engine decodes are listed in the
-following table, with the class that selects their checks (Section 5.2).
-Every other value is reserved.
+The base specification gives every Type the size of its header base and
+whether Length DW of data follow, reserved values included. Every Type that
+the engine decodes has a 4-DW base when Type[5] = 1 and data when Type[6] =
+1. The decoded values are listed in the following table, with the class that
+selects their checks (Section 5.2). Every other value is reserved.
 
 ====================  =========================  ==========  ==========  =============
 Type                  Unit                       Base DW     Data        Class
@@ -277,16 +276,38 @@ Type                  Unit                       Base DW     Data        Class
 0x30 to 0x37          Msg                        4           none        message
 0x70 to 0x77          MsgD                       4           Length      message
 0x90 to 0x97          end-to-end prefix          1 (unit)    none
-other, Type[7] = 0    reserved, malformed        by Type[5]  by Type[6]  reserved
-other, Type[7] = 1    reserved, malformed        3 (unit)    none        reserved
+0x80 to 0x8F          local prefix               3 (unit)    none        reserved
+other                 reserved, malformed        see below   see below   reserved
 ====================  =========================  ==========  ==========  =============
 
-A reserved Type with bit 7 clear is sized by Type[5] and Type[6] like the
-decoded ones, with its OHC and trailer. Of the values with bit 7 set, the
-engine decodes only the end-to-end prefixes. Any other such value is taken
-as a 3-DW unit whose OHC, TS and Length fields are ignored, so that every
-header unit stays at least 3 DW (Section 4.4). Local prefixes never reach
-the engine.
+A reserved Type is sized as the base specification's Type encodings give
+it, and is then dropped as malformed. The values whose sizes do not follow
+Type[5] and Type[6] are listed in the following table. Every other reserved
+value has bit 7 clear and takes a 4-DW base when Type[5] = 1 and data when
+Type[6] = 1.
+
+==========  ==========  ===================================================
+Base DW     Data        Reserved Type
+==========  ==========  ===================================================
+4           Length      0x06, 0x07, 0x5A, 0x5C, 0x5D, 0xE4, 0xE5, 0xF0, 0xF1
+4           none        0x4F, 0xE0, 0xE1
+5           Length      0x10 to 0x15, 0x5E, 0x5F, 0xB0 to 0xBF, 0xCA, 0xCB,
+                        0xF2, 0xF3
+5           none        0x2E, 0x2F, 0x3E, 0x3F, 0xA0 to 0xA7, 0xAC, 0xAD
+6           Length      0x41, 0x43, 0x50 to 0x55, 0xCC, 0xCD, 0xD0 to 0xDF,
+                        0xE6, 0xE7, 0xF4, 0xF5
+6           none        0x1E, 0x1F, 0x98 to 0x9B, 0xA8, 0xA9, 0xAE, 0xAF,
+                        0xC0 to 0xC7, 0xE2, 0xE3
+7           Length      0x16, 0x17, 0x1A, 0x1B, 0x56, 0x57, 0xCE, 0xCF,
+                        0xF6 to 0xFF
+7           none        0x18, 0x19, 0x9C to 0x9F, 0xAA, 0xAB, 0xC8, 0xC9,
+                        0xE8 to 0xEF
+==========  ==========  ===================================================
+
+A reserved TLP counts its OHC words and trailer like any other. Local
+prefixes never reach the engine. Should one arrive, it is taken as a 3-DW
+unit whose OHC, TS and Length fields are ignored, so that every header unit
+stays at least 3 DW (Section 4.4).
 
 TS[2:0] gives the trailer size listed in the following table, which
 follows the base specification for the reserved values too.
@@ -314,13 +335,14 @@ OHC[4:3] = 0, 1, 2 or 3. The trailer count follows TS[2:0] by the table of
 Section 4.1. The length of the unit at a position follows from that DW alone:
 
 * a NOP or a prefix is 1 DW,
-* a header with Type[7] = 0, reserved or not, is base + OHC count + trailer
-  count, plus Length when Type[6] = 1,
-* any other Type with bit 7 set is 3 DW.
+* a header unit, reserved or not, is base + OHC count + trailer count, plus
+  Length when its Type carries data,
+* a local prefix is 3 DW.
 
-The longest unit is 4 + 7 + 1024 + 5 = 1040 DW, which needs 11 bits. In LD
-the base and data come from Type[7:5] and the trailer from an 8-entry table
-of TS, beside the NOP and prefix compares.
+The longest unit is 7 + 7 + 1024 + 5 = 1043 DW, which needs 11 bits. In LD
+the base and data come from a decode of the whole Type byte by the tables
+of Section 4.1, and the trailer from an 8-entry table of TS, beside the NOP
+and prefix compares.
 
 4.3 Fields Used by the Checks
 -----------------------------
@@ -367,9 +389,12 @@ removed like dropped DWs, without notice, event or record. Forwarding them
 would let compaction attach them to another TLP.
 
 The header span of a group is min(k, 4) + base + OHC count, or 8 for a
-malformed group. A group straddles when its start plus its span exceeds 16,
-so that its header reaches into the next qf. Because every header unit is at
-least 3 DW, at most six groups start in one qf.
+group with more than four prefixes. A group straddles when its start plus its
+span exceeds 16, so that its header reaches into the next qf. A reserved Type
+with a base of 5 to 7 DW counts its whole base and OHC in the span, up to
+7 + 7 DW, although only its first four base DWs are extracted. Its group is
+malformed, so its log record holds those four DWs and no OHC-A. Because every
+header unit is at least 3 DW, at most six groups start in one qf.
 
 The first prefix of a group is the DW at p when k is at least 1. The
 prefix-type set holds the types of the group's prefixes, or of the first four

@@ -220,11 +220,19 @@ module header_extract #(
   // --------------------------------------------------------------------------
 
   logic [31:0][31:0] window;
-  logic [31:0]       window_base4;
+  logic [31:0][2:0]  window_base;
   logic [31:0]       window_known;
   logic [31:0]       window_completion;
 
   assign window = {br_data, data};
+
+  for (genvar q = 0; q < 32; q++) begin : g_window_type
+    type_size u_size (
+      .kind (window[q][31:24]),
+      .base (window_base[q]),
+      .data ()
+    );
+  end
 
   // The defined Types are looked up by Type[4:0], with one bit for each
   // value of Type[6:5] (3-DW base, 4-DW base, 3-DW with data, 4-DW with
@@ -258,7 +266,6 @@ module header_extract #(
         5'b10111: defined = 4'b1010;
         default:  defined = 4'b0000;
       endcase
-      window_base4[q] = !t[7] && t[5];
       window_completion[q] = !t[7] && !t[5] && (t[4:1] == 4'b0101);
       window_known[q] = !t[7] && defined[t[6:5]];
     end
@@ -307,7 +314,7 @@ module header_extract #(
       .LOW (3 * s)
     ) u_extract (
       .window        (window),
-      .window_base4  (window_base4),
+      .window_base   (window_base),
       .window_known  (window_known),
       .window_completion (window_completion),
       .base_select   (base_select),

@@ -30,7 +30,7 @@ module length_decode (
   logic [15:0]       is_nop;
   logic [15:0]       is_prefix;
   logic [15:0]       is_unsized;
-  logic [15:0]       is_base4;
+  logic [15:0][2:0]  base_words;
   logic [15:0]       has_payload;
   logic [15:0][2:0]  ohc_count;
   logic [15:0][3:0]  header_span;
@@ -43,6 +43,14 @@ module length_decode (
   logic [15:0][10:0] unit_length;
   logic [15:0][10:0] unit_end;
   logic [15:0][10:0] unit_exit;
+
+  for (genvar i = 0; i < 16; i++) begin : g_type
+    type_size u_size (
+      .kind (data_in[32*i+24 +: 8]),
+      .base (base_words[i]),
+      .data (has_payload[i])
+    );
+  end
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -59,13 +67,11 @@ module length_decode (
       trailer_size = data_in[32*i+13 +: 3];
       length_field = data_in[32*i +: 10];
 
-      // A Type with bit 7 clear has a 4-DW base when bit 5 is set and data
-      // when bit 6 is set, reserved values included.
+      // Local prefixes never reach the engine, and are taken as 3-DW units
+      // whose other fields are ignored.
       is_nop[i] = (t == 8'h00);
       is_prefix[i] = (t[7:3] == 5'b10010);
-      is_unsized[i] = t[7] && !is_prefix[i];
-      is_base4[i] = !t[7] && t[5];
-      has_payload[i] = !t[7] && t[6];
+      is_unsized[i] = (t[7:4] == 4'b1000);
 
       // Trailer words
       case (trailer_size)
@@ -92,7 +98,7 @@ module length_decode (
       if (is_unsized[i]) begin
         header_span[i] = 4'd3;
       end else begin
-        header_span[i] = (is_base4[i] ? 4'd4 : 4'd3) + {1'b0, ohc_count[i]};
+        header_span[i] = {1'b0, base_words[i]} + {1'b0, ohc_count[i]};
       end
       header_end[i] = 5'(i) + {1'b0, header_span[i]};
 
@@ -104,7 +110,7 @@ module length_decode (
         short_length[i] = 6'd3;
         long_unit[i] = 1'b0;
       end else begin
-        short_length[i] = (is_base4[i] ? 6'd4 : 6'd3) + 6'(ohc[0]) + 6'(ohc[1]) + 6'(ohc[2]) + 6'(ohc_words_high)
+        short_length[i] = 6'(base_words[i]) + 6'(ohc[0]) + 6'(ohc[1]) + 6'(ohc[2]) + 6'(ohc_words_high)
                         + 6'(trailer) + (has_payload[i] ? 6'(length_field[3:0]) : 6'd0);
         long_unit[i] = has_payload[i] && ((length_field[9:4] != 6'd0) || (length_field[3:0] == 4'd0));
       end

@@ -117,8 +117,6 @@ module slot_check (
   logic [3:0] memory_forms;
   logic       type_memory;
   logic       type_base4;
-  logic       type_prefix;
-  logic       type_base_3dw;
   logic [1:0] ta_at;
 
   assign ta_type = ta_header[31:24];
@@ -138,11 +136,7 @@ module slot_check (
 
   assign type_memory = ~ta_type[7] & memory_forms[ta_type[6:5]];
   assign type_base4  = ~ta_type[7] & ta_type[5];
-  assign type_prefix = ta_type[7:3] == 5'b10010;
-
-  // A malformed group with more than four prefixes keeps its four taken DWs
-  assign type_base_3dw = ~type_base4 & ~type_prefix;
-  assign ta_at         = type_base4 ? ta_header[97:96] : ta_header[65:64];
+  assign ta_at       = type_base4 ? ta_header[97:96] : ta_header[65:64];
 
   // --------------------------------------------------------------------------
   // TD: header fields decoded while the replica is read
@@ -175,7 +169,7 @@ module slot_check (
     td_seq          <= ta_seq;
     td_pos          <= ta_pos;
     td_id_high      <= ta_id_high;
-    td_header       <= {type_base_3dw ? 32'd0 : ta_header[127:96], ta_header[95:0]};
+    td_header       <= ta_header;
     td_ohca         <= ta_has_ohca ? ta_ohca : 32'd0;
     td_has_ohca     <= ta_has_ohca;
     td_prefix       <= ta_has_prefix ? ta_prefix : 32'd0;

@@ -7,7 +7,7 @@ module slot_extract #(
   parameter int LOW = 0
 ) (
   input  logic [31:0][31:0] window,
-  input  logic [31:0]       window_base4,
+  input  logic [31:0][2:0]  window_base,
   input  logic [31:0]       window_known,
   input  logic [31:0]       window_completion,
   input  logic [28:0]       base_select,
@@ -29,24 +29,23 @@ module slot_extract #(
   // --------------------------------------------------------------------------
 
   // OHC-A follows the header base, so its select is the base select moved by
-  // three or four DWs.
+  // the base size of three to seven DWs.
   logic [31:0]      ohca_select;
   logic [3:0][31:0] pick;
   logic [31:0]      pick_ohca;
   logic [31:0]      first;
   logic [3:1][2:0]  later_type;
-  logic             base4;
+  logic             base_dw3;
   logic             known;
   logic             completion;
 
   always_comb begin
     ohca_select = '0;
     for (int q = LOW; q < 29; q++) begin
-      if (q + 3 < 32) begin
-        ohca_select[q + 3] = ohca_select[q + 3] | (base_select[q] & !window_base4[q]);
-      end
-      if (q + 4 < 32) begin
-        ohca_select[q + 4] = ohca_select[q + 4] | (base_select[q] & window_base4[q]);
+      for (int size = 3; size <= 7; size++) begin
+        if (q + size < 32) begin
+          ohca_select[q + size] = ohca_select[q + size] | (base_select[q] & (window_base[q] == 3'(size)));
+        end
       end
     end
   end
@@ -56,7 +55,7 @@ module slot_extract #(
     pick_ohca = '0;
     first = '0;
     later_type = '0;
-    base4 = 1'b0;
+    base_dw3 = 1'b0;
     known = 1'b0;
     completion = 1'b0;
     for (int q = LOW; q < 29; q++) begin
@@ -65,7 +64,7 @@ module slot_extract #(
           pick[t] = pick[t] | (window[q + t] & {32{base_select[q]}});
         end
       end
-      base4 = base4 | (window_base4[q] & base_select[q]);
+      base_dw3 = base_dw3 | ((window_base[q] != 3'd3) & base_select[q]);
       known = known | (window_known[q] & base_select[q]);
       completion = completion | (window_completion[q] & base_select[q]);
       first = first | (window[q] & {32{prefix_select[q]}});
@@ -88,7 +87,7 @@ module slot_extract #(
   // of them, with no OHC-A.
   assign malformed = long_run || !known;
   assign has_ohca = !malformed && pick[0][16];
-  assign header = {(base4 || long_run) ? pick[3] : 32'd0, pick[2], pick[1], pick[0]};
+  assign header = {(base_dw3 || long_run) ? pick[3] : 32'd0, pick[2], pick[1], pick[0]};
   assign ohca = has_ohca ? pick_ohca : 32'd0;
   assign lookup_id = completion ? pick[2][31:16] : pick[1][31:16];
   assign has_prefix = !shift[0];
