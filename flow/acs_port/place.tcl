@@ -17,6 +17,36 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -global -left $place_padding -right $place_padding
 
 # =============================================================================
+# Reset synchronizer
+# =============================================================================
+
+# The synchronizer stays within a few rows of the rst_n pin, so that the
+# chip's reset reaches its clear and data pins over a short wire. The
+# release then crosses the partition on its buffered net, which has a whole
+# cycle.
+set reset_reach_um 8.0
+set reset_rows_um  6.0
+set block [ord::get_db_block]
+set units [[ord::get_db] getDbuPerMicron]
+set reset_pin [[$block findBTerm rst_n] getBBox]
+set core [$block getCoreArea]
+set reset_x [expr {([$reset_pin xMin] + [$reset_pin xMax]) / 2}]
+set reset_region [odb::dbRegion_create $block reset_sync]
+$reset_region setRegionType INCLUSIVE
+odb::dbBox_create $reset_region \
+  [expr {max([$core xMin], $reset_x - int($reset_reach_um * $units))}] \
+  [expr {[$core yMax] - int($reset_rows_um * $units)}] \
+  [expr {min([$core xMax], $reset_x + int($reset_reach_um * $units))}] \
+  [$core yMax]
+set reset_group [odb::dbGroup_create $reset_region reset_sync]
+foreach inst [$block getInsts] {
+  if {[string match {u_clocking.u_reset_sync.*} [$inst getName]]} {
+    $reset_group addInst $inst
+  }
+}
+puts "place: [llength [$reset_group getInsts]] reset synchronizer cells by the rst_n pin"
+
+# =============================================================================
 # Scan chains
 # =============================================================================
 

@@ -368,6 +368,23 @@ proc is_filler {master} {
 # Gives the strongest drive to the buffer of each signal net whose wire is at
 # least min_um long and whose worst far-end transition in the flow reaches
 # share times the limit, and returns how many it changed.
+proc net_box_um {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set units [[ord::get_db] getDbuPerMicron]
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $units}]
+}
+
 proc strengthen_long_net_drivers {min_um share limit master_name} {
   set strong [[ord::get_db] findMaster $master_name]
   set strengthened 0
@@ -375,8 +392,15 @@ proc strengthen_long_net_drivers {min_um share limit master_name} {
     if {[$net getSigType] ne "SIGNAL"} {
       continue
     }
+    # A net that the repair made has no wires yet, so its pins' box stands
+    # in for its length.
     set wire [$net getWire]
-    if {$wire eq "NULL" || [$wire getLength] / 1000.0 < $min_um} {
+    if {$wire ne "NULL"} {
+      set length [expr {[$wire getLength] / 1000.0}]
+    } else {
+      set length [expr {[net_box_um $net]}]
+    }
+    if {$length < $min_um} {
       continue
     }
     set worst 0.0

@@ -89,9 +89,9 @@ set before [placement_snapshot]
 # transitions about 1.5 times those of the flow (118 ps against 77 ps on a
 # 120 um net), and no cell can go between their repeaters. Where the flow
 # already reads over 55 % of the limit on such a net, its buffer takes the
-# strongest drive, which leaves less of the transition to the wire. The
-# second round looks again, because the first round's repair can size a
-# load up behind such a net.
+# strongest drive, which leaves less of the transition to the wire. Each
+# round looks again after its repair, which can size a load up behind such
+# a net or split one with a weak buffer.
 set strong_net_um     100.0
 set strong_slew_share 0.55
 set slew_limit        110.0
@@ -112,6 +112,10 @@ repair_design -slew_margin $b0_slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options {*}$b0_hold_options
 repair_timing -setup -setup_margin $b0_setup_margin -skip_last_gasp -skip_buffer_removal \
   {*}$b0_setup_options
+if {[string match {*M7*} $signal_layers]} {
+  set strengthened [strengthen_long_net_drivers $strong_net_um $strong_slew_share $slew_limit $strong_buffer]
+  puts "b0: $strengthened drivers of long nets take $strong_buffer after the repair"
+}
 
 # Only new and resized cells move.
 set restore [lock_unchanged $before]

@@ -50,13 +50,16 @@ set spare_kinds {
 }
 
 # Data nets are buffered to 95 % of the 110 ps limit, as in B0. Setup is
-# repaired with 10 ps in hand on estimates in round 1, since the patch's
-# wires are not routed yet, and with 3 ps on extracted wires in round 2.
+# repaired with 20 ps in hand on estimates in round 1, since the patch's
+# wires are not routed yet, and with 15 ps on extracted wires in round 2.
+# Flat timing read the patch's path into the ingress ready register 14 ps
+# worse than the partition's own timing, so the partition keeps that much.
 set long_net_um      40.0
 set slew_margin      5
-set setup_margin     [expr {$round == 1 ? 10 : 3}]
+set setup_margin     [expr {$round == 1 ? 20 : 15}]
 set c0_hold_options  [expr {[info exists ::env(C0_HOLD_OPTIONS)] ? $::env(C0_HOLD_OPTIONS) : ""}]
 set c0_setup_options [expr {[info exists ::env(C0_SETUP_OPTIONS)] ? $::env(C0_SETUP_OPTIONS) : ""}]
+set c0_opt_config    [expr {[info exists ::env(C0_OPT_CONFIG)] ? $::env(C0_OPT_CONFIG) : ""}]
 
 # =============================================================================
 # Start database with the B0 constraints
@@ -205,6 +208,9 @@ if {$round == 1} {
 remove_fillers
 global_route -start_incremental
 
+if {$c0_opt_config ne ""} {
+  set_opt_config {*}$c0_opt_config
+}
 repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options {*}$c0_hold_options
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal \
