@@ -947,9 +947,11 @@ Run                Content
                    prefixes, six failing reads in one qf with every notice
                    field varied, aliased requesters and tables, completions,
                    prefix cases, a dense random mix with and without
-                   back-pressure, and (``trailer_size``, ``type_sizes``) every
-                   TS value and every Type class, each followed by a read
-                   that must be checked at its own boundary
+                   back-pressure, and (``trailer_size``, ``type_sizes``,
+                   ``reserved_sizes``) every TS value, every Type class and
+                   a reserved Type of each base size and data of Section
+                   4.1, each followed by a read that must be checked at its
+                   own boundary, then every Type value at rotating starts
 ``idle``           traffic followed by idle spans around every idle limit from
                    0 to 6, for idle power and the root gate
 =================  ===============================================================
