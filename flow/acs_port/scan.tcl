@@ -167,6 +167,9 @@ proc stitch_scan_chains {scan_masters chain_count buffer_master order_file} {
     incr remaining -[llength $flops]
   }
 
+  set root_gate [[block] findInst u_clocking.u_root_gate.u_icg]
+  set root_branch [[$root_gate findITerm GCLK] getNet]
+
   set buffer [[ord::get_db] findMaster $buffer_master]
   set chain 0
   set report {}
@@ -181,6 +184,21 @@ proc stitch_scan_chains {scan_masters chain_count buffer_master order_file} {
       # A chain never ends on the first stage of a synchronizer.
       if {[string match *stage1* [[lindex $members end] getName]] && [llength $members] > 1} {
         set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
+      }
+
+      # A chain ends on a flop of the root gate's own branch, which the tree
+      # clocks ahead of the branches behind further gates, so that its scan
+      # output leaves early enough for the top's long wire to the north pins.
+      # A chain that ended behind the TD gate missed the top's output budget.
+      set end_flop ""
+      foreach flop [lreverse $members] {
+        if {[[$flop findITerm CLK] getNet] eq $root_branch} {
+          set end_flop $flop
+          break
+        }
+      }
+      if {$end_flop ne "" && $end_flop ne [lindex $members end]} {
+        set members [concat [lsearch -all -inline -not -exact $members $end_flop] [list $end_flop]]
       }
 
       set previous [port_net "scan_in\[$chain\]"]
