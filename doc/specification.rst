@@ -643,8 +643,10 @@ keeps the root gates open.
 Scan uses mux-D scan flops (SDFH), swapped in after the floorplan and stitched
 by location after a first global placement. Every flop is scanned except those
 of the reset synchronizers. No chain mixes clock domains or clock edges. Each
-partition has 8 chains of about 1,100 flops. The top adds three chains in the
-``clk`` domain and one in the ``apb_pclk`` domain. ``test_mode`` is 1
+partition has 8 chains of about 1,100 flops, each ending on a flop of the root
+gate's own branch, which the tree clocks earliest, so that the scan output
+leaves the partition in time for the top's wire to its north pin. The top adds
+three chains in the ``clk`` domain and one in the ``apb_pclk`` domain. ``test_mode`` is 1
 throughout scan test and 0 in functional operation.
 
 
@@ -785,6 +787,11 @@ check stages. Every signal pin of the macro is on its left edge on M4, and a
 macro turned by 90 degrees would put horizontal pins on a horizontal edge. The
 replicas are therefore placed as two back-to-back pairs in R0 and MY, with
 the outer pins of each pair facing the extraction and check logic.
+
+The reset synchronizer is placed in a region of 16 x 6 um under the ``rst_n``
+pin, so that the chip's reset reaches its clear and data pins over a short
+wire. The release then crosses the partition on its buffered net within its
+one-cycle bound.
 
 11.2 Top
 --------

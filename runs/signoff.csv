@@ -6,19 +6,19 @@ acs_port,bench_ingress_gbps,543.2
 acs_port,bench_read_burst_gbps,473.6
 acs_port,bench_traffic_end_ns,6621.8
 acs_port,bench_traffic_start_ns,3796.4
-acs_port,cell_area_um2,10188.3
+acs_port,cell_area_um2,10484
 acs_port,core_area_um2,25388.8
 acs_port,die_area_um2,26154.7
 acs_port,excepted_endpoints,8
 acs_port,exceptions,4
-acs_port,hold_slack_ns,0.005687
+acs_port,hold_slack_ns,0.005199
 acs_port,max_delays_ns,10.941
 acs_port,period_ns,0.941
-acs_port,power_mw,71.729
-acs_port,setup_slack_ns,0.01105
-acs_port,synth_cells,52255
-acs_port,timed_endpoints,57868
-acs_port,wire_length_um,572511
+acs_port,power_mw,73.1473
+acs_port,setup_slack_ns,0.003186
+acs_port,synth_cells,53065
+acs_port,timed_endpoints,57874
+acs_port,wire_length_um,583597
 acs_port_b0,bench_cycles,10803
 acs_port_b0,bench_idle_end_ns,6961.9
 acs_port_b0,bench_idle_start_ns,4606.9
@@ -109,19 +109,19 @@ acs_station,bench_ingress_gbps,543.2
 acs_station,bench_read_burst_gbps,473.6
 acs_station,bench_traffic_end_ns,6621.8
 acs_station,bench_traffic_start_ns,3796.4
-acs_station,cell_area_um2,2267.92
+acs_station,cell_area_um2,2364.77
 acs_station,core_area_um2,155705
 acs_station,die_area_um2,155725
 acs_station,excepted_endpoints,356
 acs_station,exceptions,10
-acs_station,hold_slack_ns,0.002169
+acs_station,hold_slack_ns,0.002795
 acs_station,max_delays_ns,10.941
 acs_station,period_ns,0.941
-acs_station,power_mw,334.397
-acs_station,setup_slack_ns,0.083808
+acs_station,power_mw,340.41
+acs_station,setup_slack_ns,-0.011025
 acs_station,synth_cells,6360
 acs_station,timed_endpoints,21478
-acs_station,wire_length_um,392907
+acs_station,wire_length_um,414433
 acs_station_b0,bench_cycles,10803
 acs_station_b0,bench_idle_end_ns,6961.9
 acs_station_b0,bench_idle_start_ns,4606.9
