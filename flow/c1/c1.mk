@@ -72,10 +72,10 @@ C1_MAPPING         := $(STATION_C1_MAP_DIR)/c1_mapping.json
 C1_LIBERTY         := $(TYPICAL_LIBS) $(PORT_C0_VIEWS_DIR)/$(PORT)_typical.lib
 C1_MAP_SCRIPTS     := flow/c1/spare_map.py flow/c1/def_wires.py flow/c0/netlist_patch.py
 C1_ADDRESSES       := 0 4 8 10 14 18 1c 20
-# Reach of the spare choice around each changed register. At 12 um the
-# repaired C0 top has neither an AO22 nor an inverter spare beside the
-# STATUS read registers; at 16 um every bit gets an AO22.
-C1_SPARE_RADIUS_UM := 16
+# Reach of the spare choice around each changed register. A C0 top laid out
+# from the reserved-Type decode has no free NAND within 20 um of one STATUS
+# read register, and every cell finds a spare within 24 um.
+C1_SPARE_RADIUS_UM := 24
 C1_ACCESS          := 'port apb_psel=1' 'port apb_penable=1' 'register u_apb.pready_reg=0' \
                       'register u_apb.core_pending=0' 'register u_apb_reset.stage2=1'
 
