@@ -153,7 +153,7 @@ def write_scratch(arguments, mapping, technology, macros):
         block = text.blocks[name]
         if name in changes:
             record = changes[name]
-            net = wires.parse_net(name, block)
+            net = wires.cut_net(wires.parse_net(name, block), record['cuts'], record['patches'])
             graph = wires.Graph(net, technology)
             rects = wires.pin_rects(design, macros, net.pins)
             removed = set(record['stub'])
@@ -163,14 +163,17 @@ def write_scratch(arguments, mapping, technology, macros):
                 # The wiring that serves only the join pin is left out of the
                 # copy, so that the branch can reach the pin by the tracks that
                 # C0 used. The final DEF keeps it. A pin that the router found
-                # no access to is passed over for the next nearest.
+                # no access to is passed over for the next nearest. Held
+                # wiring that a stub left on the net stays in the copy, because
+                # its M3 pads lie beside the lost pin, where new nets go.
                 choices = [tuple(pin) for pin in record['join_candidates'] if tuple(pin) not in skipped]
                 if not choices:
                     raise SystemExit('def_edit: no pin of %s is left to join' % name)
                 join = choices[0]
                 joins[name] = list(join)
+                kept_rects = {key: shapes for key, shapes in rects.items() if key in kept}
                 removed |= contact_statements(graph, rects, join)
-                removed |= wires.stub_statements(graph, rects, {join})
+                removed |= wires.stub_statements(graph, kept_rects, {join}, wires.held_layers(technology), removed)
                 hold_pins = [pin for pin in kept if pin != join]
                 routed_blocks += regular_block(net_name(block), [join] + gained[name], head_tail(net), [], escaped)
             remaining = [index for index in range(len(net.statements)) if index not in removed]
@@ -231,34 +234,6 @@ def nodes_of(statements, technology):
             nodes.add((bottom,) + start)
             nodes.add((top,) + start)
     return nodes
-
-
-# Segments cut at the given nodes that fall strictly inside them
-def split_segments(statements, texts, nodes):
-    result = []
-    result_texts = []
-    count = 0
-    for statement, text in zip(statements, texts):
-        kind, layer, start, other = statement
-        if kind != 'segment':
-            result.append(statement)
-            result_texts.append(text)
-            continue
-        (x1, y1), (x2, y2) = sorted((start, other))
-        inner = sorted((x, y) for node_layer, x, y in nodes if node_layer == layer
-                       and ((x1 == x2 == x and y1 < y < y2) or (y1 == y2 == y and x1 < x < x2)))
-        if not inner:
-            result.append(statement)
-            result_texts.append(text)
-            continue
-        if re.search(r'\( -?\d+ -?\d+ -?\d+ \)', text):
-            raise SystemExit('def_edit: a segment with its own extension cannot be cut: %s' % text)
-        count += 1
-        points = [(x1, y1)] + inner + [(x2, y2)]
-        for first, second in zip(points, points[1:]):
-            result.append(('segment', layer, first, second))
-            result_texts.append('%s ( %d %d ) ( %d %d )' % (layer, first[0], first[1], second[0], second[1]))
-    return result, result_texts, count
 
 
 # Where the branch reaches the join pin at another access point than C0's
@@ -340,6 +315,7 @@ def pin_strap(design, macros, technology, kept, routed, join):
     path = best[1]
     return ['M1 ( %d %d ) ( %d %d )' % (a[0], a[1], b[0], b[1]) for a, b in zip(path, path[1:])]
 
+
 def write_final(arguments, mapping, technology):
     text = Text(arguments.def_file)
     design = wires.read_def(arguments.def_file, set())
@@ -359,7 +335,7 @@ def write_final(arguments, mapping, technology):
             blocks += block
             continue
         record = changes[name]
-        net = wires.parse_net(name, block)
+        net = wires.cut_net(wires.parse_net(name, block), record['cuts'], record['patches'])
         stub = set(record['stub'])
         kept = [pin for pin in net.pins if pin not in lost.get(name, [])]
         statements = [net.texts[index] for index in range(len(net.statements)) if index not in stub]
@@ -382,10 +358,10 @@ def write_final(arguments, mapping, technology):
             # pieces with the same shape, and so is a branch segment. A
             # branch statement that repeats a C0 one, such as the via of the
             # same access, is dropped, so that the extractor sees one.
-            kept_statements, kept_texts, split = split_segments(kept_statements, kept_texts,
-                                                                nodes_of(routed.statements, technology))
-            routed.statements, routed.texts, _count = split_segments(routed.statements, routed.texts,
-                                                                     nodes_of(kept_statements, technology))
+            kept_statements, kept_texts, split = wires.split_segments(kept_statements, kept_texts,
+                                                                      nodes_of(routed.statements, technology))
+            routed.statements, routed.texts, _count = wires.split_segments(routed.statements, routed.texts,
+                                                                           nodes_of(kept_statements, technology))
             existing = set(kept_statements)
             repeated = [index for index, statement in enumerate(routed.statements) if statement in existing]
             routed.statements = [statement for index, statement in enumerate(routed.statements) if index not in repeated]
@@ -402,7 +378,10 @@ def write_final(arguments, mapping, technology):
                       % (name, len(statements), len(stub), len(branch),
                          ', %d of them an M1 strap along the join pin' % straps if straps else '',
                          ', %d repeated statements dropped' % len(repeated) if repeated else '')
-                      + (', %d C0 segments written in two pieces at a junction' % split if split else ''))
+                      + (', %d C0 segments written in two pieces at a junction' % split if split else '')
+                      + (', C0 segments cut at %d nodes where the stub ends' % len(record['cuts'])
+                         if record['cuts'] else '')
+                      + (', patches at %d held vias' % len(record['patches']) if record['patches'] else ''))
     for name, pins in sorted(mapping['new'].items()):
         if name not in scratch.blocks:
             raise SystemExit('def_edit: new net %s is missing from the routed copy' % name)

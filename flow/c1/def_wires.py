@@ -16,19 +16,26 @@ def open_text(path):
     return gzip.open(path, 'rt') if path.endswith('.gz') else open(path)
 
 
+# Layers that a metal-only change of C1 may redraw
+CHANGED_LAYERS = {'M1', 'V1', 'M2', 'V2', 'M3'}
+
+
 class Technology:
     def __init__(self):
         self.widths = {}
+        self.areas = {}
         self.vias = {}
+        self.via_rects = {}
         self.order = []
 
 
-# Routing layer widths, and the two metal layers of each fixed via
+# Routing layer widths, and the layers and shapes of each fixed via
 def read_technology(path):
     technology = Technology()
     layer = None
     via = None
     via_layers = []
+    via_layer = None
     for line in open_text(path):
         fields = line.split()
         if not fields:
@@ -38,19 +45,30 @@ def read_technology(path):
             technology.order.append(layer)
         elif fields[0] == 'WIDTH' and layer is not None and layer not in technology.widths:
             technology.widths[layer] = float(fields[1])
+        elif fields[0] == 'AREA' and layer is not None:
+            technology.areas[layer] = float(fields[1])
         elif fields[0] == 'END' and len(fields) == 2 and fields[1] == layer:
             layer = None
         elif fields[0] == 'VIA' and len(fields) >= 2:
             via = fields[1]
             via_layers = []
+            technology.via_rects[via] = []
         elif via is not None and fields[0] == 'LAYER':
-            via_layers.append(fields[1])
+            via_layer = fields[1].rstrip(';')
+            via_layers.append(via_layer)
+        elif via is not None and fields[0] == 'RECT':
+            rect = tuple(float(value) for value in fields[1:5])
+            technology.via_rects[via].append((via_layer, rect))
         elif via is not None and fields[0] == 'END' and fields[1] == via:
             metals = [name for name in via_layers if name.startswith('M')]
             cuts = [name for name in via_layers if not name.startswith('M')]
             technology.vias[via] = (metals[0], metals[-1], cuts[0] if cuts else None)
             via = None
     return technology
+
+
+def held_layers(technology):
+    return {layer for layer in technology.order if layer not in CHANGED_LAYERS}
 
 
 class Macro:
@@ -202,20 +220,28 @@ def parse_net(name, lines):
             raise ValueError('net %s: unread wiring "%s"' % (name, part))
         layer, x, y, rest = match.groups()
         x, y = int(x), int(y)
-        net.texts.append(tail.split(' ', 2 if tail.startswith('+') else 1)[-1].strip())
+        statement_text = tail.split(' ', 2 if tail.startswith('+') else 1)[-1].strip()
         rest = rest.strip()
         if rest.startswith('RECT'):
             numbers = [int(value) for value in re.findall(r'-?\d+', rest)]
             net.statements.append(('patch', layer, (x, y), tuple(numbers)))
         elif rest.startswith('('):
-            end = re.match(r'\( (\S+) (\S+)(?: -?\d+)? \)', rest)
+            end = re.match(r'\( (\S+) (\S+)(?: -?\d+)? \)(?: (\S+))?', rest)
             x2 = x if end.group(1) == '*' else int(end.group(1))
             y2 = y if end.group(2) == '*' else int(end.group(2))
             net.statements.append(('segment', layer, (x, y), (x2, y2)))
+            # A segment that ends in a via is read as two statements, so that
+            # the via, which can lie on a held layer, is kept or removed alone.
+            if end.group(3):
+                net.texts.append(statement_text[:statement_text.rindex(' ' + end.group(3))])
+                net.statements.append(('via', layer, (x2, y2), end.group(3)))
+                net.texts.append('%s ( %d %d ) %s' % (layer, x2, y2, end.group(3)))
+                continue
         elif rest:
             net.statements.append(('via', layer, (x, y), rest.split()[0]))
         else:
             net.statements.append(('point', layer, (x, y), None))
+        net.texts.append(statement_text)
     return net
 
 
@@ -229,6 +255,7 @@ def parse_net(name, lines):
 class Graph:
     def __init__(self, net, technology):
         self.net = net
+        self.technology = technology
         self.edges = []
         self.adjacent = defaultdict(set)
         points = defaultdict(set)
@@ -260,6 +287,11 @@ class Graph:
         self.edges.append((first, second, index))
         self.adjacent[first].add(number)
         self.adjacent[second].add(number)
+
+    # The mask layer of an edge: a via's cut, else its metal
+    def layer(self, number):
+        kind, layer, _start, other = self.net.statements[self.edges[number][2]]
+        return self.technology.vias[other][2] if kind == 'via' else layer
 
 
 def rect_contains(rect, x, y):
@@ -305,23 +337,30 @@ def components(graph, removed_edges):
     return find
 
 
-# The statements that only serve the lost pins: the wiring that touches a
-# lost pin, and then every edge that ends in a node left with one edge and
-# no remaining pin, walked back from the lost pins. Returns the statement
-# indices, or raises where the remaining pins would lose their connection.
-def stub_statements(graph, rects, lost):
+# The wiring that only serves the lost pins: the wiring that touches a lost
+# pin, and then every edge that ends in a node left with one edge and no
+# remaining pin, walked back from the lost pins. The walk stops short of a
+# held layer, so a stub that C0 routed partly on M4 loses only its part
+# below V3, and the held part stays on the net as a dangling tail. Edges of
+# the statements in gone count as removed before the walk. Returns the
+# removed edges and the nodes where the walk met a held layer.
+def stub_edges(graph, rects, lost, held=frozenset(), gone=frozenset()):
     touching = pin_nodes(graph, rects)
     kept_nodes = set()
     for key, nodes in touching.items():
         if key not in lost:
             kept_nodes |= nodes
-    removed = set()
+    removed = {number for number, edge in enumerate(graph.edges) if edge[2] in gone}
+    ends = set()
     frontier = []
     for key in lost:
         for node in touching.get(key, ()):
             if node in kept_nodes:
                 raise ValueError('%s: %s %s shares its wiring node with a kept pin' % (graph.net.name, *key))
             for number in graph.adjacent[node]:
+                if graph.layer(number) in held:
+                    raise ValueError('%s: %s %s is wired on the held layer %s'
+                                     % (graph.net.name, key[0], key[1], graph.layer(number)))
                 removed.add(number)
                 frontier.extend(graph.edges[number][:2])
     while frontier:
@@ -332,11 +371,34 @@ def stub_statements(graph, rects, lost):
         links = [number for number in live if graph.edges[number][0] != graph.edges[number][1]]
         if len(links) > 1:
             continue
+        if any(graph.layer(number) in held for number in live):
+            ends.add(node)
+            continue
         for number in live:
             removed.add(number)
             frontier.extend(graph.edges[number][:2])
 
-    # A statement goes only if every piece of it goes.
+    find = components(graph, removed)
+    roots = {find(node) for key, nodes in touching.items() if key not in lost for node in nodes}
+    remaining = [key for key in rects if key not in lost]
+    if len(remaining) > 1 and len(roots) > 1:
+        raise ValueError('%s: removing the stub would split the net' % graph.net.name)
+    return removed, ends
+
+
+# Nodes where a statement has both removed and kept pieces. Cutting the
+# statement there makes the stub a set of whole statements.
+def cut_nodes(graph, removed):
+    pieces = defaultdict(lambda: (set(), set()))
+    for number, (first, second, index) in enumerate(graph.edges):
+        pieces[index][number in removed].update((first, second))
+    return sorted(node for kept, gone in pieces.values() for node in kept & gone)
+
+
+# The statements of the stub. A statement goes only if every piece of it
+# goes, and one that the stub ends inside must be cut first (cut_net).
+def stub_statements(graph, rects, lost, held=frozenset(), gone=frozenset()):
+    removed, _ends = stub_edges(graph, rects, lost, held, gone)
     pieces = defaultdict(set)
     for number, (_first, _second, index) in enumerate(graph.edges):
         pieces[index].add(number)
@@ -344,13 +406,47 @@ def stub_statements(graph, rects, lost):
     partial = {index for index, numbers in pieces.items() if numbers & removed and not numbers <= removed}
     if partial:
         raise ValueError('%s: the stub ends inside a wire statement (%s)' % (graph.net.name, sorted(partial)))
-
-    find = components(graph, removed)
-    roots = {find(node) for key, nodes in touching.items() if key not in lost for node in nodes}
-    remaining = [key for key in rects if key not in lost]
-    if len(remaining) > 1 and len(roots) > 1:
-        raise ValueError('%s: removing the stub would split the net' % graph.net.name)
     return statements
+
+
+# Segments cut at the given nodes that fall strictly inside them, each
+# piece a statement of its own with the same shape
+def split_segments(statements, texts, nodes):
+    result = []
+    result_texts = []
+    count = 0
+    for statement, text in zip(statements, texts):
+        kind, layer, start, other = statement
+        if kind != 'segment':
+            result.append(statement)
+            result_texts.append(text)
+            continue
+        (x1, y1), (x2, y2) = sorted((start, other))
+        inner = sorted((x, y) for node_layer, x, y in nodes if node_layer == layer
+                       and ((x1 == x2 == x and y1 < y < y2) or (y1 == y2 == y and x1 < x < x2)))
+        if not inner:
+            result.append(statement)
+            result_texts.append(text)
+            continue
+        if re.search(r'\( -?\d+ -?\d+ -?\d+ \)', text):
+            raise ValueError('a segment with its own extension cannot be cut: %s' % text)
+        count += 1
+        points = [(x1, y1)] + inner + [(x2, y2)]
+        for first, second in zip(points, points[1:]):
+            result.append(('segment', layer, first, second))
+            result_texts.append('%s ( %d %d ) ( %d %d )' % (layer, first[0], first[1], second[0], second[1]))
+    return result, result_texts, count
+
+
+def cut_net(net, nodes, patches=()):
+    cut = Net(net.name)
+    cut.head = net.head
+    cut.pins = net.pins
+    cut.statements, cut.texts, _count = split_segments(net.statements, net.texts, [tuple(node) for node in nodes])
+    for layer, x, y, *offsets in patches:
+        cut.statements.append(('patch', layer, (x, y), tuple(offsets)))
+        cut.texts.append('%s ( %d %d ) RECT ( %d %d %d %d )' % (layer, x, y, *offsets))
+    return cut
 
 
 def statement_layers(net, indices, technology):
@@ -363,3 +459,62 @@ def statement_layers(net, indices, technology):
         else:
             layers.add(layer)
     return layers
+
+
+# =============================================================================
+# Shapes
+# =============================================================================
+
+# The rectangles that a wiring statement draws, by layer, in DEF units. A
+# segment extends by half its width past each end, as DEF draws it.
+def statement_shapes(statement, technology, scale):
+    kind, layer, start, other = statement
+    if kind == 'segment':
+        half = round(technology.widths[layer] * scale) // 2
+        (x1, y1), (x2, y2) = sorted((start, other))
+        return [(layer, (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half))]
+    if kind == 'via':
+        return [(name, (start[0] + round(rect[0] * scale), start[1] + round(rect[1] * scale),
+                        start[0] + round(rect[2] * scale), start[1] + round(rect[3] * scale)))
+                for name, rect in technology.via_rects[other]]
+    if kind == 'patch':
+        x1, y1, x2, y2 = other
+        return [(layer, (start[0] + x1, start[1] + y1, start[0] + x2, start[1] + y2))]
+    return []
+
+
+def union_area(rects):
+    xs = sorted({value for rect in rects for value in (rect[0], rect[2])})
+    ys = sorted({value for rect in rects for value in (rect[1], rect[3])})
+    area = 0
+    for x1, x2 in zip(xs, xs[1:]):
+        for y1, y2 in zip(ys, ys[1:]):
+            if any(rect[0] <= x1 and x2 <= rect[2] and rect[1] <= y1 and y2 <= rect[3] for rect in rects):
+                area += (x2 - x1) * (y2 - y1)
+    return area
+
+
+# Where a stub ends at a held via, the via's pad on the metal below can be
+# left alone, under the layer's minimum area. A patch then restores C0's
+# outline of that metal at the node, which only C0's own wiring of the net
+# filled, so no spacing to other nets changes. Each patch is (layer, x, y,
+# and the rectangle's offsets from the node).
+def end_patches(net, stub, ends, technology, scale):
+    patches = []
+    for layer, x, y in sorted(ends):
+        minimum = round(technology.areas.get(layer, 0) * scale * scale)
+        kept = []
+        gone = []
+        for index, statement in enumerate(net.statements):
+            for shape_layer, rect in statement_shapes(statement, technology, scale):
+                if shape_layer == layer and rect_contains(rect, x, y):
+                    (gone if index in stub else kept).append(rect)
+        if union_area(kept) >= minimum:
+            continue
+        outline = (min(rect[0] for rect in kept + gone), min(rect[1] for rect in kept + gone),
+                   max(rect[2] for rect in kept + gone), max(rect[3] for rect in kept + gone))
+        if union_area(kept + [outline]) < minimum:
+            raise ValueError('%s: the held via at %s (%d, %d) keeps less than the minimum area of %s'
+                             % (net.name, layer, x, y, layer))
+        patches.append((layer, x, y, outline[0] - x, outline[1] - y, outline[2] - x, outline[3] - y))
+    return patches

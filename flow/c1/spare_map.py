@@ -27,9 +27,6 @@ SPARE_PINS = {
     'nor':  (('A', 'B'), 'Y'),
 }
 
-# Layers that a metal-only change of C1 may redraw
-CHANGED_LAYERS = {'M1', 'V1', 'M2', 'V2', 'M3'}
-
 
 # =============================================================================
 # Stimulus
@@ -252,16 +249,30 @@ def layout_pin(netlist, pin):
 
 # C0 wiring of every existing net that the change touches: its layers, the
 # stub that a lost pin leaves, and the kept pin nearest to the new pins,
-# where the new branch joins
+# where the new branch joins. A statement that the stub ends inside is cut
+# there, and the cut nodes are recorded so that the DEF edit cuts it alike.
 def wiring(design, technology, macros, netlist, gained, lost):
+    held = wires.held_layers(technology)
     records = {}
     for net in sorted(set(gained) | set(lost)):
         name = netlist.layout_net(net)
         parsed = wires.parse_net(net, design.net_lines[net])
+        statements = len(parsed.statements)
         graph = wires.Graph(parsed, technology)
         rects = wires.pin_rects(design, macros, parsed.pins)
         lost_pins = {layout_pin(netlist, pin) for pin in lost.get(net, ())}
-        stub = wires.stub_statements(graph, rects, lost_pins) if lost_pins else set()
+        stub = set()
+        cuts = []
+        ends = set()
+        patches = []
+        if lost_pins:
+            removed, ends = wires.stub_edges(graph, rects, lost_pins, held)
+            cuts = wires.cut_nodes(graph, removed)
+            if cuts:
+                parsed = wires.cut_net(parsed, cuts)
+                graph = wires.Graph(parsed, technology)
+            stub = wires.stub_statements(graph, rects, lost_pins, held)
+            patches = wires.end_patches(parsed, stub, ends, technology, design.scale)
         layers = wires.statement_layers(parsed, range(len(parsed.statements)), technology)
         stub_layers = wires.statement_layers(parsed, stub, technology)
         kept = [pin for pin in parsed.pins if pin not in lost_pins]
@@ -278,9 +289,12 @@ def wiring(design, technology, macros, netlist, gained, lost):
         records[net] = {
             'layout_name': name,
             'layers': sorted(layers, key=technology.order.index),
-            'statements': len(parsed.statements),
+            'statements': statements,
+            'cuts': [list(node) for node in cuts],
             'stub': sorted(stub),
             'stub_layers': sorted(stub_layers, key=technology.order.index),
+            'stub_ends': [list(node) for node in sorted(ends)],
+            'patches': [list(patch) for patch in patches],
             'stub_only': len(stub) == len(parsed.statements),
             'join': list(join) if join else None,
             'join_candidates': [list(pin) for pin in candidates],
@@ -334,6 +348,14 @@ def report_lines(result, design):
                          % (', '.join('%s/%s' % pin for pin in lost), len(record['stub']), record['statements'],
                             ' '.join(record['stub_layers']) or 'no layer',
                             ' (the whole wire)' if record['stub_only'] else ''))
+            if record['cuts']:
+                lines.append('    C0 segments cut at %d nodes where the stub ends' % len(record['cuts']))
+            for layer, x, y in record['stub_ends']:
+                lines.append('    stub ends below the held wiring at %s %s, which stays on the net'
+                             % (layer, microns((x, y), scale)))
+            for layer, x, y, x1, y1, x2, y2 in record['patches']:
+                lines.append('    %s patch of %d x %d nm at %s keeps the held via\'s pad at the minimum area'
+                             % (layer, x2 - x1, y2 - y1, microns((x, y), scale)))
     lines.append('')
     lines.append('New nets')
     for net, pins in sorted(result['new'].items()):
@@ -457,7 +479,7 @@ def main():
                                | {master for master, _origin, _orient in design.components.values()})
     records = wiring(design, technology, macros, routed, gained, lost)
     bad = {net: record['stub_layers'] for net, record in records.items()
-           if not set(record['stub_layers']) <= CHANGED_LAYERS}
+           if not set(record['stub_layers']) <= wires.CHANGED_LAYERS}
     result = {
         'endpoints': layout_endpoints,
         'factors': [routed.layout_net(net) for net in factors],
