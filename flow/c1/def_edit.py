@@ -316,6 +316,20 @@ def pin_strap(design, macros, technology, kept, routed, join):
     return ['M1 ( %d %d ) ( %d %d )' % (a[0], a[1], b[0], b[1]) for a, b in zip(path, path[1:])]
 
 
+# A lost pin must touch no shape of its old net's final wiring on any
+# layer. The stub walk follows wire centre lines, so this is read again from
+# the drawn shapes.
+def lost_pins_clear(net, lost, design, macros, technology):
+    shapes = wires.pin_shapes(design, macros, lost)
+    for pin in lost:
+        touching = wires.touching_statements(net.statements, technology, design.scale, shapes.get(pin, []))
+        if touching:
+            raise SystemExit('def_edit: %s/%s, which %s loses, still touches its wiring: %s'
+                             % (pin[0], pin[1], net.name, ', '.join('%s on %s' % (net.texts[index], layer)
+                                                                   for index, layer in touching)))
+    return len(lost)
+
+
 def write_final(arguments, mapping, technology):
     text = Text(arguments.def_file)
     design = wires.read_def(arguments.def_file, set())
@@ -372,7 +386,9 @@ def write_final(arguments, mapping, technology):
             strap = pin_strap(design, macros, technology, kept_net, routed, tuple(joins[name]))
             branch = routed.texts + strap
         pins = kept + [pin for pin in gained.get(name, []) if pin not in kept]
-        blocks += regular_block(net_name(block), pins, head_tail(net), statements + branch, escaped)
+        final = regular_block(net_name(block), pins, head_tail(net), statements + branch, escaped)
+        clear = lost_pins_clear(wires.parse_net(name, final), lost.get(name, []), design, macros, technology)
+        blocks += final
         straps = len(strap)
         report.append('%s: %d C0 statements kept, %d stub statements removed, %d branch statements added%s%s'
                       % (name, len(statements), len(stub), len(branch),
@@ -381,7 +397,8 @@ def write_final(arguments, mapping, technology):
                       + (', %d C0 segments written in two pieces at a junction' % split if split else '')
                       + (', C0 segments cut at %d nodes where the stub ends' % len(record['cuts'])
                          if record['cuts'] else '')
-                      + (', patches at %d held vias' % len(record['patches']) if record['patches'] else ''))
+                      + (', patches at %d held vias' % len(record['patches']) if record['patches'] else '')
+                      + (', %d lost pins clear of the wiring' % clear if clear else ''))
     for name, pins in sorted(mapping['new'].items()):
         if name not in scratch.blocks:
             raise SystemExit('def_edit: new net %s is missing from the routed copy' % name)

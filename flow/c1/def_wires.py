@@ -298,18 +298,23 @@ def rect_contains(rect, x, y):
     return rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3]
 
 
-# Metal pin rectangles of each (instance, pin) of a net, in DEF units. Some
-# flops carry their D pin on M2.
-def pin_rects(design, macros, pins):
-    rects = {}
+# Pin shapes of each (instance, pin) of a net on every layer, in DEF units
+def pin_shapes(design, macros, pins):
+    shapes = {}
     for instance, pin in pins:
         if instance == 'PIN':
             continue
         master, origin, orient = design.components[instance]
         macro = macros[master]
-        rects[(instance, pin)] = [(layer, place_rect(rect, macro.size, origin, orient, design.scale))
-                                  for layer, rect in macro.pins[pin] if layer.startswith('M')]
-    return rects
+        shapes[(instance, pin)] = [(layer, place_rect(rect, macro.size, origin, orient, design.scale))
+                                   for layer, rect in macro.pins[pin]]
+    return shapes
+
+
+# Metal pin rectangles only. Some flops carry their D pin on M2.
+def pin_rects(design, macros, pins):
+    return {key: [(layer, rect) for layer, rect in shapes if layer.startswith('M')]
+            for key, shapes in pin_shapes(design, macros, pins).items()}
 
 
 # Nodes of the graph that lie inside a pin rectangle of their layer
@@ -481,6 +486,21 @@ def statement_shapes(statement, technology, scale):
         x1, y1, x2, y2 = other
         return [(layer, (start[0] + x1, start[1] + y1, start[0] + x2, start[1] + y2))]
     return []
+
+
+def rects_touch(first, second):
+    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+
+
+# Statements whose shapes touch or overlap a pin's shapes on the same layer
+def touching_statements(statements, technology, scale, shapes):
+    found = []
+    for index, statement in enumerate(statements):
+        for layer, rect in statement_shapes(statement, technology, scale):
+            if any(layer == pin_layer and rects_touch(rect, pin_rect) for pin_layer, pin_rect in shapes):
+                found.append((index, layer))
+                break
+    return found
 
 
 def union_area(rects):
