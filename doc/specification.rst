@@ -1279,9 +1279,17 @@ tie net, and the tie cell stays with its other loads.
 Every C0 shape of an existing net stays. A net that gains a pin gets a new
 branch from one of its cell pins, the nearest whose access is free. A net
 that loses a pin loses only the wiring that served that pin alone, its
-stub, which lies on M1 to M3 with V1 and V2. The register inputs' old nets
-had two pins each, so their whole wire is such a stub, and their new wire
-starts at their driver. New nets and branches are routed on M2 and M3.
+stub, and only the part of it on M1 to M3 with V1 and V2 that runs from
+the lost pin up to the first shape on a held layer. The held wiring beyond
+it stays on the net, unchanged, as a dangling tail. A statement that the
+stub ends inside is written as two pieces. Where the M3 pad of the tail's
+first V3 is left under the M3 minimum area, an M3 patch restores C0's
+outline of the removed M3 there. The lost pin must touch no shape of the
+net's final wiring on any layer. The old nets of bits 15 and 8 lie on M1
+to M3, so their whole wire is such a stub. The old net of bit 14 steps
+over M4 beside its register and keeps that step as its tail. The branch
+of each of these nets starts at its driver. New nets and branches are
+routed on M2 and M3.
 
 The router cannot add to a net's wiring without routing the whole net
 again, and in a routed design it moves neighbouring wires. The branches
