@@ -428,9 +428,10 @@ covers it.
      - serious
      - Every C0 shape of an existing net stays. A net that gains a pin gets
        a branch from a cell pin, a net that loses one loses only its stub
-       on M1 to M3, and the mapping lists each net's C0 layers and join
-       pin and rejects a stub above V2. M1 to M3, V1 and V2 may change,
-       and V3, M4 to M7 and V4 to V6 are held.
+       on M1 to M3 up to the first held shape, whose held remainder stays
+       on the net, and the mapping lists each net's C0 layers and join pin.
+       M1 to M3, V1 and V2 may change, and V3, M4 to M7 and V4 to V6 are
+       held.
      - The C1 sign-off's frozen check with the held layers, and the GDS
        layers that differ from C0 (M1, M2, M3, V1, V2) in the run record;
        the mapping with its joins and stubs (runs/r23, r24)

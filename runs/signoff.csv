@@ -6,19 +6,19 @@ acs_port,bench_ingress_gbps,543.2
 acs_port,bench_read_burst_gbps,473.6
 acs_port,bench_traffic_end_ns,6621.8
 acs_port,bench_traffic_start_ns,3796.4
-acs_port,cell_area_um2,10484
+acs_port,cell_area_um2,10459.7
 acs_port,core_area_um2,25388.8
 acs_port,die_area_um2,26154.7
 acs_port,excepted_endpoints,8
 acs_port,exceptions,4
-acs_port,hold_slack_ns,0.005199
+acs_port,hold_slack_ns,0.005013
 acs_port,max_delays_ns,10.941
 acs_port,period_ns,0.941
-acs_port,power_mw,73.1473
-acs_port,setup_slack_ns,0.003186
+acs_port,power_mw,72.6064
+acs_port,setup_slack_ns,0.001766
 acs_port,synth_cells,53065
 acs_port,timed_endpoints,57874
-acs_port,wire_length_um,583597
+acs_port,wire_length_um,573758
 acs_port_b0,bench_cycles,10803
 acs_port_b0,bench_idle_end_ns,6961.9
 acs_port_b0,bench_idle_start_ns,4606.9
