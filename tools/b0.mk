@@ -9,6 +9,12 @@
 B0_LAYOUT_ENVIRONMENT := B0_HOLD_OPTIONS="-skip_placing_again" \
                          B0_SETUP_OPTIONS="-skip_remap -skip_cell_moves -skip_placing_again"
 
+# The top keeps 15 ps of setup in hand, the later margin of the two given to
+# the repair. Sign-off read the B0 top's path from scan_in[4] into port 0's
+# timing view 9.5 ps worse than the flow (r30).
+B0_STATION_LAYOUT_ENVIRONMENT := B0_HOLD_OPTIONS="-skip_placing_again" \
+                                 B0_SETUP_OPTIONS="-skip_remap -skip_cell_moves -skip_placing_again -setup_margin 15"
+
 # Reference with black boxes, for a top whose partitions are hardened, or
 # for a gate netlist as the golden side.
 # $(call b0_reference,TOP,SOURCES,OUT,REMOVED_PORTS,BLACKBOXES)
