@@ -26,20 +26,20 @@ acs_port_b0,bench_ingress_gbps,543.2
 acs_port_b0,bench_read_burst_gbps,473.6
 acs_port_b0,bench_traffic_end_ns,6621.8
 acs_port_b0,bench_traffic_start_ns,3796.4
-acs_port_b0,cell_area_um2,10301.7
-acs_port_b0,cells_moved_pct,0.0311074
+acs_port_b0,cell_area_um2,10588.7
+acs_port_b0,cells_moved_pct,0.0420119
 acs_port_b0,core_area_um2,25388.8
 acs_port_b0,die_area_um2,26154.7
 acs_port_b0,excepted_endpoints,8
 acs_port_b0,exceptions,4
-acs_port_b0,hold_slack_ns,0.005463
+acs_port_b0,hold_slack_ns,0.005177
 acs_port_b0,max_delays_ns,10.941
 acs_port_b0,period_ns,0.941
-acs_port_b0,power_mw,71.9607
-acs_port_b0,setup_slack_ns,0.007752
-acs_port_b0,synth_cells,52255
-acs_port_b0,timed_endpoints,57868
-acs_port_b0,wire_length_um,573342
+acs_port_b0,power_mw,72.982
+acs_port_b0,setup_slack_ns,6.2e-05
+acs_port_b0,synth_cells,53065
+acs_port_b0,timed_endpoints,57874
+acs_port_b0,wire_length_um,574953
 acs_port_c0,bench_cycles,10803
 acs_port_c0,bench_idle_end_ns,6961.9
 acs_port_c0,bench_idle_start_ns,4606.9
@@ -109,19 +109,19 @@ acs_station,bench_ingress_gbps,543.2
 acs_station,bench_read_burst_gbps,473.6
 acs_station,bench_traffic_end_ns,6621.8
 acs_station,bench_traffic_start_ns,3796.4
-acs_station,cell_area_um2,2364.77
+acs_station,cell_area_um2,2250.35
 acs_station,core_area_um2,155705
 acs_station,die_area_um2,155725
 acs_station,excepted_endpoints,356
 acs_station,exceptions,10
-acs_station,hold_slack_ns,0.002795
+acs_station,hold_slack_ns,0.002725
 acs_station,max_delays_ns,10.941
 acs_station,period_ns,0.941
-acs_station,power_mw,340.41
-acs_station,setup_slack_ns,-0.011025
+acs_station,power_mw,338.055
+acs_station,setup_slack_ns,0.032455
 acs_station,synth_cells,6360
 acs_station,timed_endpoints,21478
-acs_station,wire_length_um,414433
+acs_station,wire_length_um,394413
 acs_station_b0,bench_cycles,10803
 acs_station_b0,bench_idle_end_ns,6961.9
 acs_station_b0,bench_idle_start_ns,4606.9

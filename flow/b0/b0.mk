@@ -48,14 +48,14 @@ $(PORT_B0_VIEWS) &: $(PORT_B0_VIEWS_DIR)/inputs.sha
 STATION_B0_DIR        := $(STATION_DIR)/b0
 STATION_B0_PORT_VIEWS := $(PORT_B0_VIEWS_DIR)/$(PORT).lef $(PORT_B0_VIEWS_DIR)/$(PORT).gds
 STATION_B0_ENV        := DESIGN=$(STATION) BUILD_DIR=$(STATION_DIR) SDC_FILE=$(STATION_SDC) \
-                         NETLIST=$(STATION_NETLIST) REVISION=B0 $(B0_LAYOUT_ENVIRONMENT) \
+                         NETLIST=$(STATION_NETLIST) REVISION=B0 $(B0_STATION_LAYOUT_ENVIRONMENT) \
                          MACRO_LEFS="$(MACRO_LEFS) $(PORT_B0_VIEWS_DIR)/$(PORT).lef" \
                          SLOW_LIBS="$(SLOW_LIBS) $(PORT_B0_VIEWS_DIR)/$(PORT)_slow.lib" \
                          FAST_LIBS="$(FAST_LIBS) $(PORT_B0_VIEWS_DIR)/$(PORT)_fast.lib" \
                          TYPICAL_LIBS="$(TYPICAL_LIBS) $(PORT_B0_VIEWS_DIR)/$(PORT)_typical.lib"
 
 $(STATION_B0_DIR)/inputs.sha: $(STATION_DIR)/final/$(STATION).gds $(PORT_B0_VIEWS) FORCE
-	$(call update_stamp,$@,$(STATION_DIR)/final/$(STATION).odb $(STATION_DIR)/final/$(STATION).spef $(PORT_B0_VIEWS) $(STATION_SDC) $(STATION_COMMON) $(B0_SCRIPTS) flow/common/gds_merge.py,$(PORT_SETTINGS) $(B0_LAYOUT_ENVIRONMENT))
+	$(call update_stamp,$@,$(STATION_DIR)/final/$(STATION).odb $(STATION_DIR)/final/$(STATION).spef $(PORT_B0_VIEWS) $(STATION_SDC) $(STATION_COMMON) $(B0_SCRIPTS) flow/common/gds_merge.py,$(PORT_SETTINGS) $(B0_STATION_LAYOUT_ENVIRONMENT))
 
 $(STATION_B0_DIR)/$(STATION).gds: $(STATION_B0_DIR)/inputs.sha
 	@echo "B0 repair $(STATION)"
