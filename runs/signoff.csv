@@ -89,19 +89,19 @@ acs_port_g1125,bench_ingress_gbps,575.8
 acs_port_g1125,bench_read_burst_gbps,503
 acs_port_g1125,bench_traffic_end_ns,6320.3
 acs_port_g1125,bench_traffic_start_ns,3656.4
-acs_port_g1125,cell_area_um2,10655.6
+acs_port_g1125,cell_area_um2,11144.1
 acs_port_g1125,core_area_um2,25388.8
 acs_port_g1125,die_area_um2,26154.7
 acs_port_g1125,excepted_endpoints,8
 acs_port_g1125,exceptions,4
-acs_port_g1125,hold_slack_ns,0.00553
+acs_port_g1125,hold_slack_ns,0.002785
 acs_port_g1125,max_delays_ns,10.888
 acs_port_g1125,period_ns,0.888
-acs_port_g1125,power_mw,76.6668
-acs_port_g1125,setup_slack_ns,0.010715
-acs_port_g1125,synth_cells,50941
-acs_port_g1125,timed_endpoints,57868
-acs_port_g1125,wire_length_um,547667
+acs_port_g1125,power_mw,79.0603
+acs_port_g1125,setup_slack_ns,0.016306
+acs_port_g1125,synth_cells,55038
+acs_port_g1125,timed_endpoints,57874
+acs_port_g1125,wire_length_um,566792
 acs_station,bench_cycles,10803
 acs_station,bench_idle_end_ns,6961.9
 acs_station,bench_idle_start_ns,4606.9
@@ -129,20 +129,20 @@ acs_station_b0,bench_ingress_gbps,543.2
 acs_station_b0,bench_read_burst_gbps,473.6
 acs_station_b0,bench_traffic_end_ns,6621.8
 acs_station_b0,bench_traffic_start_ns,3796.4
-acs_station_b0,cell_area_um2,2275.21
-acs_station_b0,cells_moved_pct,0.14681
+acs_station_b0,cell_area_um2,2268.41
+acs_station_b0,cells_moved_pct,0.349746
 acs_station_b0,core_area_um2,155705
 acs_station_b0,die_area_um2,155725
 acs_station_b0,excepted_endpoints,356
 acs_station_b0,exceptions,10
-acs_station_b0,hold_slack_ns,0.000157
+acs_station_b0,hold_slack_ns,0.000228
 acs_station_b0,max_delays_ns,10.941
 acs_station_b0,period_ns,0.941
-acs_station_b0,power_mw,47.4909
-acs_station_b0,setup_slack_ns,0.07682
+acs_station_b0,power_mw,339.573
+acs_station_b0,setup_slack_ns,-0.00589
 acs_station_b0,synth_cells,6360
 acs_station_b0,timed_endpoints,21478
-acs_station_b0,wire_length_um,392933
+acs_station_b0,wire_length_um,394493
 acs_station_c0,bench_cycles,10803
 acs_station_c0,bench_idle_end_ns,6961.9
 acs_station_c0,bench_idle_start_ns,4606.9
@@ -213,16 +213,16 @@ acs_station_g1125,bench_ingress_gbps,575.8
 acs_station_g1125,bench_read_burst_gbps,503
 acs_station_g1125,bench_traffic_end_ns,6320.3
 acs_station_g1125,bench_traffic_start_ns,3656.4
-acs_station_g1125,cell_area_um2,2553.15
+acs_station_g1125,cell_area_um2,2611.66
 acs_station_g1125,core_area_um2,155705
 acs_station_g1125,die_area_um2,155725
 acs_station_g1125,excepted_endpoints,356
 acs_station_g1125,exceptions,10
-acs_station_g1125,hold_slack_ns,0.003428
+acs_station_g1125,hold_slack_ns,-0.000228
 acs_station_g1125,max_delays_ns,10.888
 acs_station_g1125,period_ns,0.888
-acs_station_g1125,power_mw,357.265
-acs_station_g1125,setup_slack_ns,0.000972
+acs_station_g1125,power_mw,366.61
+acs_station_g1125,setup_slack_ns,0.033887
 acs_station_g1125,synth_cells,6409
 acs_station_g1125,timed_endpoints,21478
-acs_station_g1125,wire_length_um,407802
+acs_station_g1125,wire_length_um,388178

@@ -10,7 +10,9 @@
 # that is more than log_branch_late ps late at FF is driven from the input
 # net of its parent clock buffer, one level higher, and the arrivals are
 # read again, for at most log_branch_rounds rounds. The parent keeps its
-# other loads, so no other register moves.
+# other loads, so no other register moves. A leaf never moves onto a clock
+# gate's own output net: five leaves moved there hung 150 um of wire on an
+# ICGx1, and sign-off read 381 ps at their inputs (r30).
 
 # Mean FF arrival at the registers of each leaf buffer of the branch, and
 # the top's mean, as {own_mean {leaf_name {mean count}} ...}.
@@ -54,6 +56,10 @@ for {set round 1} {$round <= $log_branch_rounds} {incr round} {
       continue
     }
     set higher_net [[[$parent getInst] findITerm A] getNet]
+    set higher [driver_of $higher_net]
+    if {$higher eq "" || ![string match clkbuf_* [[$higher getInst] getName]]} {
+      continue
+    }
     [$inst findITerm A] disconnect
     [$inst findITerm A] connect $higher_net
     puts "cts: $leaf ([format %.1f $late] ps late at FF) driven from [$higher_net getName]"
