@@ -39,6 +39,7 @@ proc log_branch_arrivals {} {
 }
 
 set log_branch_report {}
+set moves {}
 for {set round 1} {$round <= $log_branch_rounds} {incr round} {
   lassign [log_branch_arrivals] own leaves
   set moved 0
@@ -63,8 +64,23 @@ for {set round 1} {$round <= $log_branch_rounds} {incr round} {
     [$inst findITerm A] disconnect
     [$inst findITerm A] connect $higher_net
     puts "cts: $leaf ([format %.1f $late] ps late at FF) driven from [$higher_net getName]"
+    lappend moves $inst $parent_net
     incr moved
   }
+  estimate_parasitics -placement
+
+  # A leaf whose input transition the move lifts over log_branch_slew goes
+  # back to its parent, since sign-off reads such clock wires slower.
+  foreach {inst parent_net} $moves {
+    set pin [get_pins -quiet [$inst getName]/A]
+    if {$pin ne "" && [get_property $pin slew_max] > $log_branch_slew} {
+      [$inst findITerm A] disconnect
+      [$inst findITerm A] connect $parent_net
+      puts "cts: [$inst getName] back on [$parent_net getName]"
+      incr moved -1
+    }
+  }
+  set moves {}
   estimate_parasitics -placement
   if {!$moved} {
     break

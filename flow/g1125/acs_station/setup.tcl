@@ -38,3 +38,4 @@ set reference_max_levels 4
 set log_branch_pattern {u_log.gen_buffer*}
 set log_branch_late    5.0
 set log_branch_rounds  3
+set log_branch_slew    50.0
