@@ -345,7 +345,7 @@ u_port3     189.4        117.3
 ==========  ===========  ===========
 
 The static IR drop and the power of each level at full load, the bench's
-traffic window, are given in the following table (A0, r29). The drop limit
+traffic window, are given in the following table (A0, r30). The drop limit
 of 3 % per rail is shared as 1.5 % for the partitions and 1.5 % for the top.
 Power is at TT, with the SRAMs counted at 3 mW (128 x 64) and 6 mW
 (256 x 128), so power and the drop that follows from it are estimates. The
@@ -356,9 +356,9 @@ is less than half as much.
 =====================  ==============  ==============  ==============
 Figure                 Partition       Top             Sum
 =====================  ==============  ==============  ==============
-IR drop, VDD           0.45 %          1.00 %          1.45 %
-IR drop, VSS           0.53 %          0.94 %          1.47 %
-Power, traffic window  71.7 mW         334.4 mW        334.4 mW
+IR drop, VDD           0.43 %          1.00 %          1.43 %
+IR drop, VSS           0.42 %          0.94 %          1.36 %
+Power, traffic window  72.6 mW         338.1 mW        338.1 mW
 =====================  ==============  ==============  ==============
 
 B0 is an ECO on the routed A0 databases of both levels (runs/r17). The
@@ -421,7 +421,7 @@ u_port3     218.3        145.1
 ==========  ===========  ===========
 
 The static IR drop and the power of each level at the grade, at full load
-in the bench's traffic window, are given in the following table (r29). The
+in the bench's traffic window, are given in the following table (r30). The
 SRAM power is counted at 3.18 mW (128 x 64) and 6.36 mW (256 x 128), scaled
 with the clock, so power and the drop that follows from it are estimates.
 The top's power includes its four partitions. Each level stays under its
@@ -430,13 +430,13 @@ share of 1.5 % per rail.
 =====================  ==============  ==============  ==============
 Figure                 Partition       Top             Sum
 =====================  ==============  ==============  ==============
-IR drop, VDD           0.48 %          1.06 %          1.54 %
-IR drop, VSS           0.54 %          0.99 %          1.53 %
-Power, traffic window  76.7 mW         357.3 mW        357.3 mW
+IR drop, VDD           0.47 %          1.06 %          1.53 %
+IR drop, VSS           0.56 %          0.99 %          1.55 %
+Power, traffic window  79.1 mW         366.6 mW        366.6 mW
 =====================  ==============  ==============  ==============
 
-Standard-cell power idle is 0.97 % of full load in the partition and
-2.15 % in the station (``make idle-power`` at 0.888 ns, r29).
+Standard-cell power idle is 1.02 % of full load in the partition and
+2.15 % in the station (``make idle-power`` at 0.888 ns, r30).
 
 Open items of the grade:
 
@@ -561,9 +561,9 @@ levels in ``build/d0``, and ``make revision-d0`` the sign-off, the own
 checks and the hand-off package in ``build/d0/handoff/d0``.
 
 Full-load power is measured over the bench's traffic window. The
-partition's standard cells draw 39.18 mW there against C1's 47.27 mW
-(82.9 %), and the top's 7.04 mW against 7.47 mW (94.2 %, above D0's goal of
-90 %), per runs/r29.
+partition's standard cells draw 40.10 mW there against C1's 47.27 mW
+(84.8 %), and the top's 6.81 mW against 7.47 mW (91.1 %, above D0's goal of
+90 %), per runs/r30.
 A partition's ``drop_notice`` and ``event_reason`` outputs may keep an
 old value while their valids are 0 where C1 would show a new one, which
 the interface already allows (Cascabel-ACS Station Interface, Section 2).
@@ -590,19 +590,18 @@ This section lists what is closed and open in each revision.
   and rebuilt the layouts of releases 1.0, 1.1 and 1.2 with their DEF
   checksums.
 * The repairs after release 1.3 change the RTL of every stepping, so each
-  was laid out again (runs/r29, layouts of commit 44dcc8b): A0 and g1125
-  from synthesis, B0, C0 and C1 as their ECOs on the new databases, and D0
-  anew. Every partition gives SIGNOFF PASS, and so do the tops of A0 and
-  g1125. The B0 top fails one transition item at one pin (123.4 ps against
-  110 ps), and the D0 top fails its cell-power goal and one transition
-  (111.2 ps), and the C0 top fails the B0 top's pin and a minimum period
-  0.64 ps over the cycle from its partition's timing view, all listed in the
-  project's open items; the C1 top was not signed off again on its final
-  layout. Power and static IR drop
-  are judged at full load, the bench's traffic window, at every stepping.
-  Every level that sign-off ran on stays under its 1.5 % share per rail on
-  the top grid with one M7 pair over the partitions' middle (A0: 0.45 % and
-  1.00 % of VDD). Release 1.4 is not yet made.
+  was laid out again (runs/r30, layouts of commit 773814e, the B0, C0 and
+  C1 tops of commit 88c9eda and the g1125 top of commit ca1c04e): A0, g1125
+  and D0 from synthesis, B0, C0 and C1 as their ECOs on the new databases.
+  The partitions of A0, B0, g1125 and D0 give SIGNOFF PASS, and so do
+  the tops of A0, B0 and g1125. The C0 partition misses setup by 12.9 ps and output
+  setup by 7.7 ps, and the D0 top its cell-power goal and a minimum period
+  1.8 ps over the cycle from the partition's view, all listed in the
+  project's open items. The C0 and C1 tops fail with their partition and the C1 top also its equivalence on the three changed read-data registers. Power and static IR drop are judged at
+  full load, the bench's traffic window, at every stepping. Every level
+  that sign-off ran on stays under its 1.5 % share per rail on the top grid
+  with one M7 pair over the partitions' middle (A0: 0.43 % and 1.00 % of
+  VDD). Release 1.4 is not yet made.
 * The outlines are those of release 1.0 (partition die 253.584 x
   103.140 um, top die 276.624 x 562.950 um), and every top puts its north
   pins at their places of release 1.3, so the chip's floorplan and routing
@@ -616,17 +615,17 @@ This section lists what is closed and open in each revision.
   by ``make reset-edge``, one of the own checks of every stepping, because
   sign-off's timing leaves the timer's preset and clear arcs off and so
   stops at each synchronizer's clear pin. No stepping meets the budget of
-  ``rst_n``. At SS the A0 top misses ``egress0_valid`` by 706 ps and the A0
-  partition alone misses ``table_ready`` by 427 ps with 300 ps at its pin
+  ``rst_n``. At SS the A0 top misses ``egress0_valid`` by 668 ps and the A0
+  partition alone misses ``table_ready`` by 390 ps with 300 ps at its pin
   (the chip's 100 ps and 200 ps for the top's wire); the other steppings
-  miss by 412 to 555 ps in the partition and 689 to 910 ps at the top
-  (runs/r29). The reset runs about 460 um from the north pin to
-  ``u_port0`` and on to the synchronizer beside the clock root, and from
-  the clear about 230 um more to the east edge. The promise of the
-  Cascabel-ACS Station Interface, Sections 7.1 and 7.3, is therefore not
-  met in one cycle. The release of ``rst_n`` is bounded to one cycle and
-  met in flat timing at every stepping but g1125, where it misses port 0's
-  synchronizer by 34.6 ps (runs/r29).
+  miss by 334 to 393 ps in the partition and 665 to 760 ps at the top
+  (runs/r30). The reset runs about 460 um from the north pin to
+  ``u_port0``, and each partition's synchronizer stands under its
+  ``rst_n`` pin, from whose clear the outputs lie up to about 230 um away.
+  The promise of the Cascabel-ACS Station Interface, Sections 7.1 and 7.3,
+  is therefore not met in one cycle. The release of ``rst_n`` is bounded
+  to one cycle and met in flat timing at every stepping (g1125 +21.9 ps,
+  runs/r30).
 * Open hazard for the chip's bus and software in A0, B0 and g1125, closed in
   C0 and C1 (Sections 12 and 13): a table write (TABLE word 1)
   to a port whose egress buffer the crossbar holds full waits for that port,

@@ -74,6 +74,17 @@ r29    44dcc8b  acs_port     C0, sign-off     +3.5      0         +5.8  0       
 r29    44dcc8b  acs_station  C0, sign-off     +13.0     0         +0.2  0         0     155,705 core
 r29    44dcc8b  acs_port     D0, sign-off     +0.6      0         +3.7  0         0     25,389 core
 r29    44dcc8b  acs_station  D0, sign-off     +40.6     0         +3.5  0         0     155,705 core
+r30    773814e  acs_port     A0, sign-off     +1.8      0         +5.0  0         0     25,389 core
+r30    773814e  acs_station  A0, sign-off     +32.5     0         +2.7  0         0     155,705 core
+r30    773814e  acs_port     B0, sign-off     +0.1      0         +5.2  0         0     25,389 core
+r30    88c9eda  acs_station  B0, sign-off     +7.9      0         +0.2  0         0     155,705 core
+r30    773814e  acs_port     g1125, sign-off  +16.3     0         +2.8  0         0     25,389 core
+r30    ca1c04e  acs_station  g1125, sign-off  +43.1     0         +3.7  0         0     155,705 core
+r30    773814e  acs_port     C0, sign-off     -12.9     n/m       +3.3  0         0     25,389 core
+r30    88c9eda  acs_station  C0, sign-off     -14.4     n/m       +0.2  0         0     155,705 core
+r30    88c9eda  acs_station  C1, sign-off     -14.3     n/m       +0.2  0         0     155,705 core
+r30    773814e  acs_port     D0, sign-off     +10.4     0         +1.8  0         0     25,389 core
+r30    773814e  acs_station  D0, sign-off     +24.0     0         +3.8  0         0     155,705 core
 =====  =======  ===========  ===============  ========  ========  ====  ========  ====  ===========
 
 The r03 figure is the scan group, which the layout constraints time at the

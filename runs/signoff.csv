@@ -47,20 +47,20 @@ acs_port_c0,bench_ingress_gbps,543.2
 acs_port_c0,bench_read_burst_gbps,473.6
 acs_port_c0,bench_traffic_end_ns,6621.8
 acs_port_c0,bench_traffic_start_ns,3796.4
-acs_port_c0,cell_area_um2,10421.5
-acs_port_c0,cells_moved_pct,0.0202775
+acs_port_c0,cell_area_um2,10701.5
+acs_port_c0,cells_moved_pct,0.0141363
 acs_port_c0,core_area_um2,25388.8
 acs_port_c0,die_area_um2,26154.7
 acs_port_c0,excepted_endpoints,8
 acs_port_c0,exceptions,4
-acs_port_c0,hold_slack_ns,0.005837
+acs_port_c0,hold_slack_ns,0.003254
 acs_port_c0,max_delays_ns,10.941
 acs_port_c0,period_ns,0.941
-acs_port_c0,power_mw,72.0608
-acs_port_c0,setup_slack_ns,0.00348
-acs_port_c0,synth_cells,51798
-acs_port_c0,timed_endpoints,57992
-acs_port_c0,wire_length_um,583376
+acs_port_c0,power_mw,73.0945
+acs_port_c0,setup_slack_ns,-0.012865
+acs_port_c0,synth_cells,52980
+acs_port_c0,timed_endpoints,57998
+acs_port_c0,wire_length_um,585010
 acs_port_d0,bench_cycles,10803
 acs_port_d0,bench_idle_end_ns,6961.9
 acs_port_d0,bench_idle_start_ns,4606.9
@@ -139,7 +139,7 @@ acs_station_b0,hold_slack_ns,0.000228
 acs_station_b0,max_delays_ns,10.941
 acs_station_b0,period_ns,0.941
 acs_station_b0,power_mw,339.573
-acs_station_b0,setup_slack_ns,-0.00589
+acs_station_b0,setup_slack_ns,0.007886
 acs_station_b0,synth_cells,6360
 acs_station_b0,timed_endpoints,21478
 acs_station_b0,wire_length_um,394493
@@ -150,41 +150,41 @@ acs_station_c0,bench_ingress_gbps,543.2
 acs_station_c0,bench_read_burst_gbps,473.6
 acs_station_c0,bench_traffic_end_ns,6621.8
 acs_station_c0,bench_traffic_start_ns,3796.4
-acs_station_c0,cell_area_um2,2297.69
-acs_station_c0,cells_moved_pct,0
+acs_station_c0,cell_area_um2,2293.26
+acs_station_c0,cells_moved_pct,0.0382159
 acs_station_c0,core_area_um2,155705
 acs_station_c0,die_area_um2,155725
 acs_station_c0,excepted_endpoints,356
 acs_station_c0,exceptions,10
-acs_station_c0,hold_slack_ns,0.000157
+acs_station_c0,hold_slack_ns,0.000232
 acs_station_c0,max_delays_ns,10.941
 acs_station_c0,period_ns,0.941
-acs_station_c0,power_mw,335.734
-acs_station_c0,setup_slack_ns,0.01304
+acs_station_c0,power_mw,340.025
+acs_station_c0,setup_slack_ns,-0.014393
 acs_station_c0,synth_cells,6360
 acs_station_c0,timed_endpoints,21478
-acs_station_c0,wire_length_um,393014
-acs_station_c1,bench_cycles,10835
-acs_station_c1,bench_idle_end_ns,6992.9
-acs_station_c1,bench_idle_start_ns,4637.9
-acs_station_c1,bench_ingress_gbps,543.4
-acs_station_c1,bench_read_burst_gbps,474.4
-acs_station_c1,bench_traffic_end_ns,6651.9
-acs_station_c1,bench_traffic_start_ns,3826.4
-acs_station_c1,cell_area_um2,2300.78
+acs_station_c0,wire_length_um,394550
+acs_station_c1,bench_cycles,10803
+acs_station_c1,bench_idle_end_ns,6961.9
+acs_station_c1,bench_idle_start_ns,4606.9
+acs_station_c1,bench_ingress_gbps,543.2
+acs_station_c1,bench_read_burst_gbps,473.6
+acs_station_c1,bench_traffic_end_ns,6621.8
+acs_station_c1,bench_traffic_start_ns,3796.4
+acs_station_c1,cell_area_um2,2293.26
 acs_station_c1,cells_moved_pct,0
 acs_station_c1,core_area_um2,155705
 acs_station_c1,die_area_um2,155725
 acs_station_c1,excepted_endpoints,356
 acs_station_c1,exceptions,10
-acs_station_c1,hold_slack_ns,0.001482
+acs_station_c1,hold_slack_ns,0.000232
 acs_station_c1,max_delays_ns,10.941
 acs_station_c1,period_ns,0.941
-acs_station_c1,power_mw,164.498
-acs_station_c1,setup_slack_ns,0.018885
-acs_station_c1,synth_cells,6466
-acs_station_c1,timed_endpoints,21474
-acs_station_c1,wire_length_um,390951
+acs_station_c1,power_mw,340.025
+acs_station_c1,setup_slack_ns,-0.014284
+acs_station_c1,synth_cells,6457
+acs_station_c1,timed_endpoints,21478
+acs_station_c1,wire_length_um,394709
 acs_station_d0,bench_cycles,10803
 acs_station_d0,bench_idle_end_ns,6961.9
 acs_station_d0,bench_idle_start_ns,4606.9
@@ -192,20 +192,20 @@ acs_station_d0,bench_ingress_gbps,543.2
 acs_station_d0,bench_read_burst_gbps,473.6
 acs_station_d0,bench_traffic_end_ns,6621.8
 acs_station_d0,bench_traffic_start_ns,3796.4
-acs_station_d0,cell_area_um2,2607.01
-acs_station_d0,cell_power_mw,7.03969
+acs_station_d0,cell_area_um2,2500.47
+acs_station_d0,cell_power_mw,6.80592
 acs_station_d0,core_area_um2,155705
 acs_station_d0,die_area_um2,155725
 acs_station_d0,excepted_endpoints,356
 acs_station_d0,exceptions,10
-acs_station_d0,hold_slack_ns,0.003542
+acs_station_d0,hold_slack_ns,0.003842
 acs_station_d0,max_delays_ns,10.941
 acs_station_d0,period_ns,0.941
-acs_station_d0,power_mw,299.425
-acs_station_d0,setup_slack_ns,0.040581
+acs_station_d0,power_mw,302.852
+acs_station_d0,setup_slack_ns,0.024046
 acs_station_d0,synth_cells,6419
 acs_station_d0,timed_endpoints,21508
-acs_station_d0,wire_length_um,407180
+acs_station_d0,wire_length_um,384192
 acs_station_g1125,bench_cycles,11111
 acs_station_g1125,bench_idle_end_ns,6640.9
 acs_station_g1125,bench_idle_start_ns,4420.9
@@ -213,16 +213,16 @@ acs_station_g1125,bench_ingress_gbps,575.8
 acs_station_g1125,bench_read_burst_gbps,503
 acs_station_g1125,bench_traffic_end_ns,6320.3
 acs_station_g1125,bench_traffic_start_ns,3656.4
-acs_station_g1125,cell_area_um2,2611.66
+acs_station_g1125,cell_area_um2,2493.28
 acs_station_g1125,core_area_um2,155705
 acs_station_g1125,die_area_um2,155725
 acs_station_g1125,excepted_endpoints,356
 acs_station_g1125,exceptions,10
-acs_station_g1125,hold_slack_ns,-0.000228
+acs_station_g1125,hold_slack_ns,0.003677
 acs_station_g1125,max_delays_ns,10.888
 acs_station_g1125,period_ns,0.888
-acs_station_g1125,power_mw,366.61
-acs_station_g1125,setup_slack_ns,0.033887
+acs_station_g1125,power_mw,366.577
+acs_station_g1125,setup_slack_ns,0.043084
 acs_station_g1125,synth_cells,6409
 acs_station_g1125,timed_endpoints,21478
-acs_station_g1125,wire_length_um,388178
+acs_station_g1125,wire_length_um,385954
