@@ -27,7 +27,7 @@ BUILD ?= build
 
 GRADE_SUFFIX   := $(if $(GRADE),_$(GRADE))
 # A level's stages read the grade's shared scripts and its own folder.
-grade_files     = $(if $(GRADE),$(sort $(wildcard flow/$(GRADE)/*.tcl flow/$(GRADE)/$(1)/*.tcl)))
+grade_files     = $(if $(GRADE),$(sort $(wildcard flow/$(GRADE)/*.tcl flow/$(GRADE)/$(1)/*.tcl tools/$(GRADE).mk)))
 GRADE_SETTINGS := $(if $(GRADE),grade=$(GRADE) revision=$(REVISION))
 STATION_DESIGN := $(if $(GRADE),designs/acs_station$(GRADE_SUFFIX).json,design.json)
 # The core clock period of the grade's design file, in ns

@@ -17,7 +17,8 @@ D0_STATION_DESIGN := designs/$(STATION)_d0.json
 D0_PORT_DESIGN    := designs/$(PORT)_d0.json
 ACTIVITY_SOURCES_d0 := $(D0_SOURCE_DIR)/patch.log
 D0_BUILD          := $(BUILD)/d0
-D0_MAKE           := $(MAKE) --no-print-directory GRADE=d0 BUILD=$(D0_BUILD)
+include tools/d0.mk
+D0_MAKE           := $(MAKE) --no-print-directory GRADE=d0 BUILD=$(D0_BUILD) D0_OPT_CONFIG="$(D0_OPT_CONFIG)"
 
 # =============================================================================
 # Sources
