@@ -1271,10 +1271,22 @@ inputs whose next state changed, the read-data register's bits 15, 14 and
 8, and the term that each gains, the STATUS read in its access phase. The
 term is found as an AND of existing nets near those registers, and it is
 built, with one OR for each bit, from the spare cells of the top's bin
-beside the APB slave (``spare_<kind>_<n>``, Section 16.3): an AND2 for the
-term, an AO22 (A1 = A2 = the old input) for bits 15 and 14, and
-NAND(INV(old input), NAND(term)) for bit 8. A used spare's inputs leave its
-tie net, and the tie cell stays with its other loads.
+beside the APB slave (``spare_<kind>_<n>``, Section 16.3): a chain of AND2
+that takes the factors down to two nets, an AO22 (A1 = A2 = the old input)
+for bits 15 and 14, and NAND(INV(old input), NAND of the two nets) for
+bit 8. A used spare's inputs leave its tie net, and the tie cell stays
+with its other loads.
+
+Half of the patterns hold an access with its conditions fixed, so an AND
+that matches the term on every pattern can still miss one of them. The
+chosen term must therefore be proven. The ANDs that match are taken
+smallest first and nearest first, each is built on the spares, and the
+equivalence checker compares the changed registers' next states in the
+mapped netlist with those of the C1 synthesis, as combinational cones
+over every register state, port and partition output (scan_enable and
+test_mode low). The first AND that is proven is kept. ANDs of four nets
+are tried only when no smaller one is proven, and the mapping fails when
+none is, or when a proof does not finish.
 
 Every C0 shape of an existing net stays. A net that gains a pin gets a new
 branch from one of its cell pins, the nearest whose access is free. A net

@@ -65,7 +65,10 @@ include tools/c1.mk
 # The change is found by simulation of the C0 netlist of the top against the
 # C1 synthesis, and mapped onto the spares near the registers that it
 # changes. APB accesses at the addresses of the register map's first page
-# fill half of the patterns.
+# fill half of the patterns. Those accesses fix the conditions below, so a
+# term can match every pattern and still be wrong. Each candidate is
+# therefore built and its next states proven equal to the C1 synthesis,
+# and the first that is proven is kept.
 STATION_C1_MAP_DIR := $(STATION_DIR)/c1_map
 STATION_C1_DIR     := $(STATION_DIR)/c1
 C1_MAPPING         := $(STATION_C1_MAP_DIR)/c1_mapping.json
@@ -81,16 +84,18 @@ C1_ACCESS          := 'port apb_psel=1' 'port apb_penable=1' 'register u_apb.pre
 
 $(STATION_C1_MAP_DIR)/inputs.sha: $(STATION_C1_NETLIST) $(STATION_C0_DIR)/$(STATION).gds $(PORT_C0_VIEWS) FORCE
 	$(call update_stamp,$@,$(STATION_C1_NETLIST) $(STATION_C0_DIR)/$(STATION).v $(STATION_C0_DIR)/$(STATION).def \
-	  $(C1_MAP_SCRIPTS) $(PORT_C0_VIEWS_DIR)/$(PORT)_typical.lib,$(C1_LIBERTY) $(C1_ADDRESSES) $(C1_ACCESS) $(C1_SPARE_RADIUS_UM))
+	  $(C1_MAP_SCRIPTS) $(PORT_C0_VIEWS_DIR)/$(PORT)_typical.lib tools/c1.mk,$(C1_LIBERTY) $(C1_ADDRESSES) $(C1_ACCESS) \
+	  $(C1_SPARE_RADIUS_UM) $(C1_PROVE))
 
 $(C1_MAPPING): $(STATION_C1_MAP_DIR)/inputs.sha
 	@echo "C1 spare mapping $(STATION)"
 	@rm -f $@
 	@python3 flow/c1/spare_map.py --routed $(STATION_C0_DIR)/$(STATION).v --revised $(STATION_C1_NETLIST) \
 	  --def $(STATION_C0_DIR)/$(STATION).def --liberty $(C1_LIBERTY) --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEFS) \
-	  --addresses $(C1_ADDRESSES) --fixed $(C1_ACCESS) --spare-radius-um $(C1_SPARE_RADIUS_UM) --out $(STATION_C1_MAP_DIR) \
+	  --addresses $(C1_ADDRESSES) --fixed $(C1_ACCESS) --spare-radius-um $(C1_SPARE_RADIUS_UM) \
+	  --prove '$(C1_PROVE)' --prove-differs $(C1_PROVE_DIFFERS) --out $(STATION_C1_MAP_DIR) \
 	  > $(STATION_C1_MAP_DIR)/spare_map.log 2>&1 || { tail -30 $(STATION_C1_MAP_DIR)/spare_map.log; exit 1; }
-	@sed -n '/^Spares used/,/^Register/p' $(STATION_C1_MAP_DIR)/c1_mapping.rpt
+	@sed -n '/^Proof/p;/^Spares used/,/^Register/p' $(STATION_C1_MAP_DIR)/c1_mapping.rpt
 
 # =============================================================================
 # Routing and the merged top

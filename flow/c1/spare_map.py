@@ -9,6 +9,9 @@ import json
 import math
 import os
 import random
+import re
+import shlex
+import subprocess
 import sys
 import time
 from collections import defaultdict
@@ -100,9 +103,9 @@ def nearby_nets(model, design, centre, radius_dbu):
     return distance
 
 
-# The smallest AND of nearby nets equal to the term in both draws, nearest
-# first
-def find_factors(model, term, check_term, distance):
+# ANDs of nearby nets of the given sizes equal to the term in both
+# draws, smallest first and nearest first within a size
+def find_factors(model, term, check_term, distance, sizes):
     mask_values = set(model.values.get(net) for net in ("1'b1",))
     supersets = [net for net in distance
                  if model.values.get(net, 0) & term == term
@@ -118,12 +121,12 @@ def find_factors(model, term, check_term, distance):
             check &= model.check_values[net]
         return value == term and check == check_term
 
-    for size in (1, 2, 3):
+    candidates = []
+    for size in sizes:
         found = [nets for nets in combinations(supersets, size) if equal(nets)]
-        if found:
-            found.sort(key=lambda nets: (sum(distance[net] for net in nets), nets))
-            return list(found[0]), len(found)
-    return None, 0
+        found.sort(key=lambda nets: (sum(distance[net] for net in nets), nets))
+        candidates.extend(list(nets) for nets in found)
+    return candidates, len(supersets)
 
 
 # =============================================================================
@@ -178,19 +181,22 @@ def centroid(points):
 
 
 # Cells of the change: (spare, {pin: net}). The term is ANDed from its
-# factors, then ORed into each changed D input: by an AO22 where one is free
-# (A1 = A2 = old D, B1 and B2 the last two factors), else by
-# NAND(INV(old D), NAND(factors)).
+# factors by a chain of AND2, each near the one before, down to two nets,
+# then ORed into each changed D input: by an AO22 where one is free (A1 =
+# A2 = old D, B1 and B2 the last two nets), else by NAND(INV(old D),
+# NAND(last two nets)).
 def build_cells(endpoints, factors, spares, design, old_inputs):
     cells = []
     flops = [location(design, flop) for flop, _pin in endpoints]
     middle = centroid(flops)
     pair = list(factors)
-    if len(pair) == 3:
-        name, _origin = spares.take('and', middle)
-        cells.append((name, {'A': pair[0], 'B': pair[1], 'Y': 'c1_status_select'}))
-        pair = ['c1_status_select', pair[2]]
-    elif len(pair) == 1:
+    near = middle
+    while len(pair) > 2:
+        net = 'c1_status_select' if len(cells) == 0 else 'c1_status_select_%d' % (len(cells) + 1)
+        name, near = spares.take('and', near)
+        cells.append((name, {'A': pair[0], 'B': pair[1], 'Y': net}))
+        pair = [net] + pair[2:]
+    if len(pair) == 1:
         pair = pair * 2
     inverted_term = None
     for flop, pin in endpoints:
@@ -237,6 +243,147 @@ def net_changes(netlist, cells):
 def apply_cells(netlist, cells):
     for name, pins in cells:
         netlist.instances[name].pins.update(pins)
+
+
+# =============================================================================
+# Proof
+# =============================================================================
+
+# The proof compares the next states of the changed registers as two
+# combinational modules. Their inputs are the cut points of the cones,
+# named as the simulation names its free variables, so that a register,
+# port, macro pin or clock is one input of both. A register input reads its
+# state, so one whose cell stores the complement is read through the
+# complement. Ports held low in the simulation are tied low here too.
+CONE_MODULE = 'c1_cone'
+
+
+def register_output(model, name, pin):
+    cell = model.cells[model.registers[name].master]
+    arguments = sorted(set(cell.state[1]))
+    levels = []
+    for state in (0, 1):
+        stored = state ^ int(cell.inverted_state)
+        values = {cell.state[1][0]: stored}
+        if len(cell.state[1]) > 1:
+            values[cell.state[1][1]] = stored ^ 1
+        levels.append(patching.compiled(cell.functions[pin], arguments)(*[values[key] for key in arguments], 1))
+    return {(0, 1): 'state', (1, 0): 'complement', (0, 0): "1'b0", (1, 1): "1'b1"}[tuple(levels)]
+
+
+# Logic instances behind the roots, and each cut net with its source
+def cone(model, roots):
+    instances = []
+    cuts = {}
+    seen = set()
+    pending = list(roots)
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = model.driver.get(net)
+        if net in patching.CONSTANT_NETS:
+            cuts[net] = (net, None)
+        elif net in model.clock_nets:
+            cuts[net] = ('clock %s %d' % model.clock_source(net), 'state')
+        elif driver is None:
+            cuts[net] = ('undriven ' + net, 'state')
+        elif driver[0] == 'port':
+            cuts[net] = ("1'b0", None) if driver[1] in model.held_low else ('port ' + driver[1], 'state')
+        elif driver[0] == 'constant':
+            cuts[net] = (driver[1], None)
+        elif driver[1] in model.registers:
+            cuts[net] = ('register ' + driver[1], register_output(model, driver[1], driver[2]))
+        elif driver[1] in model.logic:
+            instance = model.instance(driver[1])
+            instances.append(instance)
+            for pin in model.cells[instance.master].inputs:
+                if instance.pins.get(pin) is None:
+                    raise SystemExit('spare_map: open input %s/%s in the cone' % (instance.name, pin))
+                pending.append(instance.pins[pin])
+        else:
+            cuts[net] = ('macro %s %s' % (driver[1], driver[2]), 'state')
+    return instances, cuts
+
+
+def identifier(name):
+    return '\\%s ' % re.sub(r'\s', '/', name)
+
+
+def port_names(variables):
+    names = {}
+    taken = set()
+    for variable in sorted(variables):
+        base = re.sub(r'\W+', '_', variable).strip('_')
+        name = base
+        index = 1
+        while name in taken:
+            index += 1
+            name = '%s_%d' % (base, index)
+        taken.add(name)
+        names[variable] = name
+    return names
+
+
+def cone_lines(model, roots, instances, cuts, ports):
+    outputs = ['next_' + re.sub(r'\W+', '_', name).strip('_') for name in roots]
+    lines = ['module %s (' % CONE_MODULE]
+    lines.append(',\n'.join('  ' + name for name in list(ports.values()) + outputs))
+    lines.append(');')
+    lines.extend('  input %s;' % name for name in ports.values())
+    lines.extend('  output %s;' % name for name in outputs)
+    nets = set(cuts) | set(roots.values())
+    for instance in instances:
+        nets.update(instance.pins.values())
+    lines.extend('  wire %s;' % identifier(net) for net in sorted(nets) if net not in patching.CONSTANT_NETS)
+    for net, (source, sense) in sorted(cuts.items()):
+        if net in patching.CONSTANT_NETS:
+            continue
+        value = source if sense is None else ports[source]
+        if sense == 'complement':
+            value = '~' + value
+        elif sense in ("1'b0", "1'b1"):
+            value = sense
+        lines.append('  assign %s = %s;' % (identifier(net), value))
+    for instance in sorted(instances, key=lambda item: item.name):
+        cell = model.cells[instance.master]
+        pins = ', '.join('.%s(%s)' % (pin, net if net in patching.CONSTANT_NETS else identifier(net))
+                         for pin, net in sorted(instance.pins.items())
+                         if pin in cell.inputs or pin in cell.outputs)
+        lines.append('  %s %s (%s);' % (instance.master, identifier(instance.name), pins))
+    for output, net in zip(outputs, roots.values()):
+        lines.append('  assign %s = %s;' % (output, net if net in patching.CONSTANT_NETS else identifier(net)))
+    lines.append('endmodule')
+    return lines
+
+
+# Runs the proof command in a folder of its own, with the C1 synthesis cone
+# as in/golden.v and the mapped one as in/candidate.v. The checker refuses
+# a path through a link, so the folder is given by its real path.
+def prove(command, folder, golden, candidate):
+    folder = os.path.realpath(folder)
+    os.makedirs(os.path.join(folder, 'in'), exist_ok=True)
+    cones = {}
+    for name, (model, roots) in (('golden', golden), ('candidate', candidate)):
+        cones[name] = cone(model, list(roots.values()))
+    variables = set()
+    for _instances, cuts in cones.values():
+        variables.update(source for source, sense in cuts.values() if sense is not None)
+    ports = port_names(variables)
+    for name, (model, roots) in (('golden', golden), ('candidate', candidate)):
+        with open(os.path.join(folder, 'in', name + '.v'), 'w') as handle:
+            handle.write('\n'.join(cone_lines(model, roots, *cones[name], ports)) + '\n')
+    start = time.time()
+    with open(os.path.join(folder, 'run.log'), 'w') as handle:
+        try:
+            finished = subprocess.run(shlex.split(command), cwd=folder, stdout=handle, stderr=subprocess.STDOUT)
+            status = finished.returncode
+        except OSError as error:
+            handle.write('%s\n' % error)
+            status = None
+    return {'status': status, 'seconds': time.time() - start, 'folder': folder, 'inputs': len(ports),
+            'golden_cells': len(cones['golden'][0]), 'candidate_cells': len(cones['candidate'][0])}
 
 
 # =============================================================================
@@ -321,6 +468,19 @@ def report_lines(result, design):
     lines.append('STATUS read term: AND of %s (%d factorizations found among %d nearby nets)'
                  % (', '.join(result['factors']), result['factorizations'], result['nearby']))
     lines.append('')
+    lines.append('Candidates tried, smallest and nearest first')
+    for entry in result['tried']:
+        figures = ''
+        if 'seconds' in entry:
+            figures = ' (%.1f s, cones of %d and %d cells on %d inputs)' % (
+                entry['seconds'], entry['golden_cells'], entry['candidate_cells'], entry['inputs'])
+        lines.append('  AND of %-40s %s%s' % (', '.join(entry['factors']), entry['result'], figures))
+    lines.append('')
+    proof = result['tried'][-1]
+    lines.append('Proof of the next states against the C1 synthesis, every assignment of register states, ports and'
+                 ' partition outputs with %s low: %s in %.1f s' % (' and '.join(result['held_low']), proof['result'],
+                                                                   proof['seconds']))
+    lines.append('')
     lines.append('Spares used')
     for name, pins in result['cells']:
         if not name.startswith('spare_'):
@@ -395,6 +555,8 @@ def main():
     parser.add_argument('--patterns', type=int, default=8192)
     parser.add_argument('--check-patterns', type=int, default=16384)
     parser.add_argument('--seed', default='c1')
+    parser.add_argument('--prove', required=True, help='command that proves in/candidate.v equal to in/golden.v')
+    parser.add_argument('--prove-differs', type=int, required=True, help='exit status of a proof that finds a difference')
     arguments = parser.parse_args()
 
     start = time.time()
@@ -451,25 +613,68 @@ def main():
     flops = [location(design, routed.layout_instance(flop).replace('\\', '')) for flop, _pin in endpoints]
     middle = centroid(flops)
     distance = nearby_nets(base, design, middle, arguments.radius_um * design.scale)
-    factors, factorizations = find_factors(base, term, check_term, distance)
-    if not factors:
-        raise SystemExit('spare_map: no AND of up to three nets within %.0f um gives the term' % arguments.radius_um)
-
-    spares = Spares(design, routed, arguments.spare_radius_um * design.scale)
     layout_endpoints = [(routed.layout_instance(flop).replace('\\', ''), pin) for flop, pin in endpoints]
     layout_inputs = {(routed.layout_instance(flop).replace('\\', ''), pin): old_inputs[(flop, pin)]
                      for flop, pin in endpoints}
-    planned = build_cells(layout_endpoints, factors, spares, design, layout_inputs)
     by_layout = {routed.layout_instance(name).replace('\\', ''): name for name in routed.instances}
-    cells_change = [(by_layout[name], pins) for name, pins in planned]
-    gained, lost, new = net_changes(routed, cells_change)
+    golden = (target, {flop: target_points[('register', flop, pin)] for flop, pin in endpoints})
+
+    # Candidates in order until one is proven, with ANDs of four only when
+    # no smaller one is
+    tried = []
+    chosen = None
+    factorizations = 0
+    for sizes in ((1, 2, 3), (4,)):
+        candidates, supersets = find_factors(base, term, check_term, distance, sizes)
+        factorizations += len(candidates)
+        print('spare_map: %d ANDs of %s nets among %d nearby nets that cover the term'
+              % (len(candidates), ' or '.join(map(str, sizes)), supersets))
+        for factors in candidates:
+            entry = {'factors': [routed.layout_net(net) for net in factors]}
+            tried.append(entry)
+            spares = Spares(design, routed, arguments.spare_radius_um * design.scale)
+            try:
+                planned = build_cells(layout_endpoints, factors, spares, design, layout_inputs)
+            except LookupError as error:
+                entry['result'] = str(error)
+                continue
+            cells_change = [(by_layout[name], pins) for name, pins in planned]
+            gained, lost, new = net_changes(routed, cells_change)
+            saved = {name: dict(routed.instances[name].pins) for name, _pins in cells_change}
+            apply_cells(routed, cells_change)
+            model = patching.Model(routed, cells, arguments.held_low)
+            roots = {flop: routed.instances[flop].pins[pin] for flop, pin in endpoints}
+            proof = prove(arguments.prove, os.path.join(arguments.out, 'proof', '%02d' % len(tried)),
+                          golden, (model, roots))
+            entry.update(proof)
+            print('spare_map: AND of %s: proof exit %s in %.1f s' % (', '.join(entry['factors']), proof['status'],
+                                                                   proof['seconds']))
+            if proof['status'] == 0:
+                entry['result'] = 'proved'
+                chosen = factors
+                break
+            for name, pins in saved.items():
+                routed.instances[name].pins = pins
+            if proof['status'] != arguments.prove_differs:
+                entry['result'] = 'no answer'
+                outcome = 'could not run' if proof['status'] is None else 'ended with exit %d' % proof['status']
+                raise SystemExit('spare_map: the proof of AND of %s %s, see %s'
+                                 % (', '.join(entry['factors']), outcome, proof['folder']))
+            entry['result'] = 'differs'
+        if chosen:
+            break
+    if not chosen:
+        for entry in tried:
+            print('  AND of %s: %s' % (', '.join(entry['factors']), entry['result']), file=sys.stderr)
+        raise SystemExit('spare_map: no AND of up to four nets within %.0f um is proven to give the term'
+                         % arguments.radius_um)
+    factors = chosen
     for name in spares.used:
         for net in spares.tie[name]:
-            lost[net].extend((name, pin) for pin, tied in routed.instances[name].pins.items() if tied == net
+            lost[net].extend((name, pin) for pin, tied in saved[name].items() if tied == net
                              and not any(pin in pins for cell, pins in cells_change if cell == name))
 
-    # The mapped netlist must equal the C1 synthesis at every endpoint.
-    apply_cells(routed, cells_change)
+    # The mapped netlist must also equal the C1 synthesis on the patterns.
     mapped = simulate(routed, cells, arguments.held_low, stimulus, check)
     differences = patching.compare(mapped, target, ['scan_out'])['changed']
     differences = [entry for entry in differences if not entry[0][1].startswith('spare_')]
@@ -484,6 +689,8 @@ def main():
         'endpoints': layout_endpoints,
         'factors': [routed.layout_net(net) for net in factors],
         'factorizations': factorizations,
+        'tried': tried,
+        'held_low': arguments.held_low,
         'nearby': len(distance),
         'cells': [(routed.layout_instance(name).replace('\\', ''),
                    {pin: routed.layout_net(net) for pin, net in pins.items()}) for name, pins in cells_change],
