@@ -51,7 +51,13 @@ PORT_C0_PATCH_DIR := $(PORT_DIR)/c0_patch
 PORT_C0_DIR       := $(PORT_DIR)/c0
 PORT_C0_VIEWS_DIR := $(PORT_DIR)/c0_views
 PORT_C0_NETLIST   := $(PORT_C0_SYNTH_DIR)/$(PORT).v
-PORT_C0_ENV       := $(PORT_ENV) REVISION=B0 $(C0_LAYOUT_ENVIRONMENT) \
+# Useful skew for the partition. The reset synchronizer's output stage is
+# clocked from two buffer levels above its leaf for its path to table_ready,
+# and the ingress ready register and the egress skid flag two buffers later
+# for the patch's cones from the carry count and egress_ready.
+PORT_C0_SKEW      := C0_EARLY_CLOCKS="u_clocking.u_reset_sync.stage2* 2" \
+                     C0_LATE_CLOCKS="u_front.u_ingress.ready_reg* 2 u_egress_buffer.skid_valid* 2"
+PORT_C0_ENV       := $(PORT_ENV) REVISION=B0 $(C0_LAYOUT_ENVIRONMENT) $(PORT_C0_SKEW) \
                      C0_PATCH=$(PORT_C0_PATCH_DIR)/c0_patch.tcl C0_CLOCKS=$(PORT_C0_PATCH_DIR)/c0_registers.txt \
                      C0_FREED=$(PORT_C0_PATCH_DIR)/c0_freed_clock_cells.txt
 
@@ -81,7 +87,7 @@ $(PORT_C0_PATCH_DIR)/c0_patch.tcl: $(PORT_C0_PATCH_DIR)/inputs.sha
 
 $(PORT_C0_DIR)/inputs.sha: $(PORT_C0_PATCH_DIR)/c0_patch.tcl FORCE
 	$(call update_stamp,$@,$(PORT_DIR)/b0/$(PORT).odb $(PORT_DIR)/b0/$(PORT).spef $(PORT_C0_PATCH_DIR)/c0_patch.tcl \
-	  $(PORT_C0_PATCH_DIR)/c0_registers.txt $(PORT_C0_PATCH_DIR)/c0_freed_clock_cells.txt $(PORT_SDC) $(PORT_COMMON) $(C0_SCRIPTS) flow/common/gds_merge.py,$(LAYOUT_SETTINGS) $(C0_LAYOUT_ENVIRONMENT))
+	  $(PORT_C0_PATCH_DIR)/c0_registers.txt $(PORT_C0_PATCH_DIR)/c0_freed_clock_cells.txt $(PORT_SDC) $(PORT_COMMON) $(C0_SCRIPTS) flow/common/gds_merge.py,$(LAYOUT_SETTINGS) $(C0_LAYOUT_ENVIRONMENT) $(PORT_C0_SKEW))
 
 $(PORT_C0_DIR)/$(PORT).gds: $(PORT_C0_DIR)/inputs.sha
 	@echo "C0 patch and repair $(PORT)"

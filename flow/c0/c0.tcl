@@ -298,6 +298,104 @@ proc join_clock_leaf {inst source move} {
 }
 
 # -----------------------------------------------------------------------------
+# Useful skew
+# -----------------------------------------------------------------------------
+
+# Patterns match the plain names, without the escapes of the database.
+proc registers_matching {pattern} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    if {[string match $pattern $plain] && [is_register [$inst getMaster]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] == 0} {
+    error "c0: no register matches $pattern"
+  }
+  return $found
+}
+
+proc leaf_driver {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "c0: leaf of [$inst getName] has no driver"
+  }
+  set buffer [$driver getInst]
+  if {[is_clock_gate [$buffer getMaster]]} {
+    error "c0: [$inst getName] hangs on a clock gate"
+  }
+  return $buffer
+}
+
+# Gives a register a clock buffer of its own, driven from the net above
+# the levels of buffers over its leaf and placed beside the highest of them,
+# so that it is clocked earlier. The net above takes one pin and next to no
+# wire.
+proc split_leaf {inst master_name levels} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "c0: no master $master_name"
+  }
+  set above [leaf_driver $inst]
+  for {set level 1} {$level < $levels} {incr level} {
+    set driver [[[$above findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "c0: no clock buffer $level levels above the leaf of [$inst getName]"
+    }
+    set above [$driver getInst]
+  }
+  set parent [[$above findITerm A] getNet]
+  set name "c0_clock_split_[incr ::clock_split_count]"
+  set buffer [odb::dbInst_create [block] $master $name]
+  set output [odb::dbNet_create [block] $name]
+  $output setSigType CLOCK
+  set held [$parent isDoNotTouch]
+  $parent setDoNotTouch 0
+  [$buffer findITerm A] connect $parent
+  $parent setDoNotTouch $held
+  [$buffer findITerm Y] connect $output
+  lassign [$above getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  reconnect [$inst findITerm CLK] $output
+  $output setDoNotTouch 1
+  return "[$inst getName] [$parent getName] ($levels levels up) -> $name $master_name"
+}
+
+# Puts buffers of its own between a register's leaf and its clock pin, so
+# that it captures later. The buffers stand next to the register and are
+# frozen like the tree.
+proc delay_clock {inst master_name count} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "c0: no master $master_name"
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name "c0_clock_delay_[incr ::clock_delay_count]"
+    set buffer [odb::dbInst_create [block] $master $name]
+    set output [odb::dbNet_create [block] $name]
+    $output setSigType CLOCK
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$buffer findITerm A] connect $net
+    $net setDoNotTouch $held
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    $output setDoNotTouch 1
+    set net $output
+  }
+  reconnect $clock_pin $net
+  return "[$inst getName] $count x $master_name"
+}
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 

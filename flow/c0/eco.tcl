@@ -49,17 +49,26 @@ set spare_kinds {
   flop SDFHx1_ASAP7_75t_L
 }
 
-# Data nets are buffered to 95 % of the 110 ps limit, as in B0. Setup is
+# Data nets are buffered to 90 % of the 110 ps limit, since sign-off read a
+# patch cell's input 1.3 ps over it at 95 %. Setup is
 # repaired with 20 ps in hand on estimates in round 1, since the patch's
 # wires are not routed yet, and with 15 ps on extracted wires in round 2.
 # Flat timing read the patch's path into the ingress ready register 14 ps
 # worse than the partition's own timing, so the partition keeps that much.
 set long_net_um      40.0
-set slew_margin      5
+set slew_margin      10
 set setup_margin     [expr {$round == 1 ? 20 : 15}]
+# B0 left the ungated inputs' windows (idle_cycles into idle_limit) with
+# under 8 ps of hold at the fast corner and no more setup than one hold
+# buffer takes, so the patch's repair keeps 5 ps of hold in hand.
+set c0_hold_margin   5
 set c0_hold_options  [expr {[info exists ::env(C0_HOLD_OPTIONS)] ? $::env(C0_HOLD_OPTIONS) : ""}]
 set c0_setup_options [expr {[info exists ::env(C0_SETUP_OPTIONS)] ? $::env(C0_SETUP_OPTIONS) : ""}]
 set c0_opt_config    [expr {[info exists ::env(C0_OPT_CONFIG)] ? $::env(C0_OPT_CONFIG) : ""}]
+set early_clocks     [expr {[info exists ::env(C0_EARLY_CLOCKS)] ? $::env(C0_EARLY_CLOCKS) : ""}]
+set late_clocks      [expr {[info exists ::env(C0_LATE_CLOCKS)] ? $::env(C0_LATE_CLOCKS) : ""}]
+set early_leaf_master  BUFx6f_ASAP7_75t_L
+set clock_delay_master BUFx2_ASAP7_75t_L
 
 # =============================================================================
 # Start database with the B0 constraints
@@ -167,6 +176,22 @@ if {$round == 1} {
   }
   puts "c0: [llength $freed] clock cells without sinks removed"
 
+  # Useful skew around the patch's slowest ends, from the partition's
+  # settings: an early register gets a leaf buffer of its own, and a late
+  # one clock buffers of its own.
+  set skew_lines {}
+  foreach {pattern levels} $early_clocks {
+    foreach inst [registers_matching $pattern] {
+      lappend skew_lines "early [split_leaf $inst $early_leaf_master $levels]"
+    }
+  }
+  foreach {pattern count} $late_clocks {
+    foreach inst [registers_matching $pattern] {
+      lappend skew_lines "late [delay_clock $inst $clock_delay_master $count]"
+    }
+  }
+  write_lines [stage_report c0 useful_skew.rpt] $skew_lines
+
   # New registers go into the chain of their neighbours.
   set new_names [lmap inst $new_cells {$inst getName}]
   set scan_lines {}
@@ -212,7 +237,7 @@ if {$c0_opt_config ne ""} {
   set_opt_config {*}$c0_opt_config
 }
 repair_design -slew_margin $slew_margin
-repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options {*}$c0_hold_options
+repair_timing -hold -hold_margin $c0_hold_margin {*}$hold_repair_options {*}$c0_hold_options
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal \
   {*}$c0_setup_options
 
