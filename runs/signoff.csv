@@ -68,20 +68,20 @@ acs_port_d0,bench_ingress_gbps,543.2
 acs_port_d0,bench_read_burst_gbps,473.6
 acs_port_d0,bench_traffic_end_ns,6621.8
 acs_port_d0,bench_traffic_start_ns,3796.4
-acs_port_d0,cell_area_um2,10681.9
-acs_port_d0,cell_power_mw,40.1001
+acs_port_d0,cell_area_um2,10724.5
+acs_port_d0,cell_power_mw,40.3783
 acs_port_d0,core_area_um2,25388.8
 acs_port_d0,die_area_um2,26154.7
 acs_port_d0,excepted_endpoints,8
 acs_port_d0,exceptions,4
-acs_port_d0,hold_slack_ns,0.001775
+acs_port_d0,hold_slack_ns,0.000521
 acs_port_d0,max_delays_ns,10.941
 acs_port_d0,period_ns,0.941
-acs_port_d0,power_mw,64.0415
-acs_port_d0,setup_slack_ns,0.010407
+acs_port_d0,power_mw,64.3197
+acs_port_d0,setup_slack_ns,0.009701
 acs_port_d0,synth_cells,53979
 acs_port_d0,timed_endpoints,58042
-acs_port_d0,wire_length_um,583630
+acs_port_d0,wire_length_um,584745
 acs_port_g1125,bench_cycles,11111
 acs_port_g1125,bench_idle_end_ns,6640.9
 acs_port_g1125,bench_idle_start_ns,4420.9
@@ -192,20 +192,20 @@ acs_station_d0,bench_ingress_gbps,543.2
 acs_station_d0,bench_read_burst_gbps,473.6
 acs_station_d0,bench_traffic_end_ns,6621.8
 acs_station_d0,bench_traffic_start_ns,3796.4
-acs_station_d0,cell_area_um2,2500.47
-acs_station_d0,cell_power_mw,6.80592
+acs_station_d0,cell_area_um2,2595.31
+acs_station_d0,cell_power_mw,7.11394
 acs_station_d0,core_area_um2,155705
 acs_station_d0,die_area_um2,155725
 acs_station_d0,excepted_endpoints,356
 acs_station_d0,exceptions,10
-acs_station_d0,hold_slack_ns,0.003842
+acs_station_d0,hold_slack_ns,0.00057
 acs_station_d0,max_delays_ns,10.941
 acs_station_d0,period_ns,0.941
-acs_station_d0,power_mw,302.852
-acs_station_d0,setup_slack_ns,0.024046
+acs_station_d0,power_mw,304.272
+acs_station_d0,setup_slack_ns,0.027408
 acs_station_d0,synth_cells,6419
 acs_station_d0,timed_endpoints,21508
-acs_station_d0,wire_length_um,384192
+acs_station_d0,wire_length_um,402120
 acs_station_g1125,bench_cycles,11111
 acs_station_g1125,bench_idle_end_ns,6640.9
 acs_station_g1125,bench_idle_start_ns,4420.9
