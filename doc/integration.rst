@@ -561,9 +561,9 @@ levels in ``build/d0``, and ``make revision-d0`` the sign-off, the own
 checks and the hand-off package in ``build/d0/handoff/d0``.
 
 Full-load power is measured over the bench's traffic window. The
-partition's standard cells draw 40.10 mW there against C1's 47.27 mW
-(84.8 %), and the top's 6.81 mW against 7.47 mW (91.1 %, above D0's goal of
-90 %), per runs/r30.
+partition's standard cells draw 40.38 mW there against C1's 47.27 mW
+(85.4 %), and the top's 7.11 mW against 7.47 mW (95.2 %, above D0's goal of
+90 %), per runs/r31.
 A partition's ``drop_notice`` and ``event_reason`` outputs may keep an
 old value while their valids are 0 where C1 would show a new one, which
 the interface already allows (Cascabel-ACS Station Interface, Section 2).
@@ -594,10 +594,14 @@ This section lists what is closed and open in each revision.
   C1 tops of commit 88c9eda and the g1125 top of commit ca1c04e): A0, g1125
   and D0 from synthesis, B0, C0 and C1 as their ECOs on the new databases.
   The partitions of A0, B0, g1125 and D0 give SIGNOFF PASS, and so do
-  the tops of A0, B0 and g1125. The C0 partition misses setup by 12.9 ps and output
-  setup by 7.7 ps, and the D0 top its cell-power goal and a minimum period
-  1.8 ps over the cycle from the partition's view, all listed in the
-  project's open items. The C0 and C1 tops fail with their partition and the C1 top also its equivalence on the three changed read-data registers. Power and static IR drop are judged at
+  the tops of A0, B0 and g1125. D0 was laid out once more with more setup
+  in its partition's repair (runs/r31), and its top is open on its
+  cell-power goal alone. The C0 partition of r30 missed setup by 12.9 ps
+  and output setup by 7.7 ps, and the C0 and C1 tops failed with it, the C1
+  top also on its equivalence on the three changed read-data registers.
+  The C0 ECO with useful skew and the proven C1 spare mapping of runs/r31
+  have no whole sign-off run yet. All misses are listed in the project's
+  open items. Power and static IR drop are judged at
   full load, the bench's traffic window, at every stepping. Every level
   that sign-off ran on stays under its 1.5 % share per rail on the top grid
   with one M7 pair over the partitions' middle (A0: 0.43 % and 1.00 % of
