@@ -56,7 +56,8 @@ PORT_C0_NETLIST   := $(PORT_C0_SYNTH_DIR)/$(PORT).v
 # and the ingress ready register and the egress skid flag two buffers later
 # for the patch's cones from the carry count and egress_ready.
 PORT_C0_SKEW      := C0_EARLY_CLOCKS="u_clocking.u_reset_sync.stage2* 2" \
-                     C0_LATE_CLOCKS="u_front.u_ingress.ready_reg* 2 u_egress_buffer.skid_valid* 2"
+                     C0_LATE_CLOCKS="u_front.u_ingress.ready_reg* 2 u_egress_buffer.skid_valid* 2" \
+                     C0_KEPT_INPUTS="idle_cycles*"
 PORT_C0_ENV       := $(PORT_ENV) REVISION=B0 $(C0_LAYOUT_ENVIRONMENT) $(PORT_C0_SKEW) \
                      C0_PATCH=$(PORT_C0_PATCH_DIR)/c0_patch.tcl C0_CLOCKS=$(PORT_C0_PATCH_DIR)/c0_registers.txt \
                      C0_FREED=$(PORT_C0_PATCH_DIR)/c0_freed_clock_cells.txt

@@ -364,6 +364,43 @@ proc split_leaf {inst master_name levels} {
   return "[$inst getName] [$parent getName] ($levels levels up) -> $name $master_name"
 }
 
+# Holds the nets from an input port to the registers that it feeds, so that
+# no repair pads or resizes the path. Returns the nets held.
+proc hold_input_paths {pattern} {
+  set held {}
+  foreach bterm [[block] getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    set pending [list [$bterm getNet]]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {$net eq "NULL" || [$net getName] in $held} {
+        continue
+      }
+      $net setDoNotTouch 1
+      lappend held [$net getName]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [is_register [$inst getMaster]]} {
+          continue
+        }
+        $inst setDoNotTouch 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  if {[llength $held] == 0} {
+    error "c0: no input port matches $pattern"
+  }
+  return $held
+}
+
 # Puts buffers of its own between a register's leaf and its clock pin, so
 # that it captures later. The buffers stand next to the register and are
 # frozen like the tree.

@@ -67,6 +67,7 @@ set c0_setup_options [expr {[info exists ::env(C0_SETUP_OPTIONS)] ? $::env(C0_SE
 set c0_opt_config    [expr {[info exists ::env(C0_OPT_CONFIG)] ? $::env(C0_OPT_CONFIG) : ""}]
 set early_clocks     [expr {[info exists ::env(C0_EARLY_CLOCKS)] ? $::env(C0_EARLY_CLOCKS) : ""}]
 set late_clocks      [expr {[info exists ::env(C0_LATE_CLOCKS)] ? $::env(C0_LATE_CLOCKS) : ""}]
+set kept_inputs      [expr {[info exists ::env(C0_KEPT_INPUTS)] ? $::env(C0_KEPT_INPUTS) : ""}]
 set early_leaf_master  BUFx6f_ASAP7_75t_L
 set clock_delay_master BUFx2_ASAP7_75t_L
 
@@ -229,6 +230,13 @@ if {$round == 1} {
 # =============================================================================
 # Repair
 # =============================================================================
+
+# B0 left the idle_cycles inputs' windows with under 8 ps of hold at FF and
+# no more setup than one hold buffer takes, and the patch does not touch
+# them, so their paths stay as B0 built them.
+foreach pattern $kept_inputs {
+  puts "c0: [llength [hold_input_paths $pattern]] nets held from $pattern"
+}
 
 remove_fillers
 global_route -start_incremental
