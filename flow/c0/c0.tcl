@@ -348,7 +348,7 @@ proc split_leaf {inst master_name levels} {
   set parent [[$above findITerm A] getNet]
   set name "c0_clock_split_[incr ::clock_split_count]"
   set buffer [odb::dbInst_create [block] $master $name]
-  set output [odb::dbNet_create [block] $name]
+  set output [odb::dbNet_create [block] ${name}_clock]
   $output setSigType CLOCK
   set held [$parent isDoNotTouch]
   $parent setDoNotTouch 0
@@ -415,7 +415,7 @@ proc delay_clock {inst master_name count} {
   for {set index 0} {$index < $count} {incr index} {
     set name "c0_clock_delay_[incr ::clock_delay_count]"
     set buffer [odb::dbInst_create [block] $master $name]
-    set output [odb::dbNet_create [block] $name]
+    set output [odb::dbNet_create [block] ${name}_clock]
     $output setSigType CLOCK
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
