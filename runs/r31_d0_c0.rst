@@ -78,10 +78,24 @@ kept in hand (ab524e7)          every transition met
 
 The last miss lies on an input window that B0 left with under 8 ps of hold
 at FF and about one hold buffer's delay of setup (``idle_cycles[2]`` into
-``u_clocking.idle_limit[2]``). The ECO's hold repair adds a third hold
-buffer there, which costs 30 ps at SS. The partition's view reads a minimum
-period of 933.3 ps. No whole sign-off run was made of C0 or C1 in r31, and
-the C0 and C1 tops were not laid out again.
+``u_clocking.idle_limit[2]``). The ECO's hold repair added a third hold
+buffer there, which costs 30 ps at SS. The ECO now keeps the paths from the
+``idle_cycles`` inputs as B0 built them (commit 60709e4), and the slack and
+transition checks then pass every item. The partition's view reads a
+minimum period of 933.3 ps.
+
+The C0 top was laid out again on that partition and judged by the same
+checks. It meets its minimum period and misses setup by 1.0 ps on three
+ends from ``egress3_ready`` into ``u_port3/egress_ready``, against 14.4 ps
+in r30::
+
+  fail setup/func/SS: -0.000953 ns (at least 0), egress3_ready to
+  u_port3/egress_ready; 3 of 7435 endpoints miss
+
+The first whole sign-off run of the C0 partition stopped in its netlist
+reader, because each skew buffer's output net had the buffer's own name,
+and the same nets lacked parasitics. The nets now take names of their own.
+The slack checks above ran on those nets without their wires' parasitics.
 
 C1
 ==
@@ -91,5 +105,7 @@ compares the changed registers' next states in the mapped netlist with the
 C1 synthesis as combinational cones, and takes the first AND of nearby nets
 that is proven equal. On the r30 C0 top it chose an AND of four nets,
 proved in 0.5 s, and rejected the r30 term AND(_05062_, _07526_, net1) with
-a STATUS read in which ``core_pending`` is set. The new mapping was not
-routed or signed off.
+a STATUS read in which ``core_pending`` is set. On the C0 top of r31 it
+took the same term, proved in 1.0 s, and the C1 top was built with it.
+Sign-off's equivalence, RTL and slack checks on that top pass equivalence
+and RTL and miss setup by 1.0 ps, as C0's top does.
