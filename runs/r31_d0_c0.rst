@@ -94,8 +94,19 @@ in r30::
 
 The first whole sign-off run of the C0 partition stopped in its netlist
 reader, because each skew buffer's output net had the buffer's own name,
-and the same nets lacked parasitics. The nets now take names of their own.
-The slack checks above ran on those nets without their wires' parasitics.
+and the same nets lacked parasitics. The nets now take names of their own,
+and the partition was built and signed off again with ``--record``. The
+run fails two items::
+
+  FAIL  frozen       5 of 6 items passed
+          fail clock_tree: 8 changes: c0_clock_delay_1 (added), ...
+  FAIL  slack        40 of 42 items passed
+          fail hold/func/FF: -0.000343 ns (at least 0), idle_cycles[2] to
+          u_clocking.idle_limit[2]$_DFF_P_/D
+
+C0 keeps B0's clock tree frozen, so the useful skew cannot stand as it is.
+Every setup, output and transition item passes with it. The C0 and C1 tops
+were not signed off in whole.
 
 C1
 ==

@@ -47,20 +47,20 @@ acs_port_c0,bench_ingress_gbps,543.2
 acs_port_c0,bench_read_burst_gbps,473.6
 acs_port_c0,bench_traffic_end_ns,6621.8
 acs_port_c0,bench_traffic_start_ns,3796.4
-acs_port_c0,cell_area_um2,10701.5
-acs_port_c0,cells_moved_pct,0.0141363
+acs_port_c0,cell_area_um2,10701.2
+acs_port_c0,cells_moved_pct,0.0169635
 acs_port_c0,core_area_um2,25388.8
 acs_port_c0,die_area_um2,26154.7
 acs_port_c0,excepted_endpoints,8
 acs_port_c0,exceptions,4
-acs_port_c0,hold_slack_ns,0.003254
+acs_port_c0,hold_slack_ns,-0.000343
 acs_port_c0,max_delays_ns,10.941
 acs_port_c0,period_ns,0.941
-acs_port_c0,power_mw,73.0945
-acs_port_c0,setup_slack_ns,-0.012865
+acs_port_c0,power_mw,73.1057
+acs_port_c0,setup_slack_ns,0.000203
 acs_port_c0,synth_cells,52980
 acs_port_c0,timed_endpoints,57998
-acs_port_c0,wire_length_um,585010
+acs_port_c0,wire_length_um,584830
 acs_port_d0,bench_cycles,10803
 acs_port_d0,bench_idle_end_ns,6961.9
 acs_port_d0,bench_idle_start_ns,4606.9
