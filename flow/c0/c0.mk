@@ -54,10 +54,17 @@ PORT_C0_NETLIST   := $(PORT_C0_SYNTH_DIR)/$(PORT).v
 # Useful skew for the partition. The reset synchronizer's output stage is
 # clocked from two buffer levels above its leaf for its path to table_ready,
 # and the ingress ready register and the egress skid flag two buffers later
-# for the patch's cones from the carry count and egress_ready.
+# for the patch's cones from the carry count and egress_ready. The
+# idle_cycles paths keep B0's cells, which leave 10 to 24 ps of setup at SS
+# and 0 to 6 ps of hold at FF. The skew's load on the free branch took
+# idle_limit[2] 0.3 ps under hold, so that bit's AND gate takes its RVT twin
+# (about 4 ps more at FF for 12 ps at SS). Patch cells on paths under the
+# setup margin take their SLVT twins.
 PORT_C0_SKEW      := C0_EARLY_CLOCKS="u_clocking.u_reset_sync.stage2* 2" \
                      C0_LATE_CLOCKS="u_front.u_ingress.ready_reg* 2 u_egress_buffer.skid_valid* 2" \
-                     C0_KEPT_INPUTS="idle_cycles*"
+                     C0_KEPT_INPUTS="idle_cycles*" \
+                     C0_SLOWER_CELLS="_068029_ AND2x2_ASAP7_75t_R" \
+                     C0_FAST_PATCH=1
 PORT_C0_ENV       := $(PORT_ENV) REVISION=B0 $(C0_LAYOUT_ENVIRONMENT) $(PORT_C0_SKEW) \
                      C0_PATCH=$(PORT_C0_PATCH_DIR)/c0_patch.tcl C0_CLOCKS=$(PORT_C0_PATCH_DIR)/c0_registers.txt \
                      C0_FREED=$(PORT_C0_PATCH_DIR)/c0_freed_clock_cells.txt

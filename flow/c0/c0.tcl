@@ -401,6 +401,42 @@ proc hold_input_paths {pattern} {
   return $held
 }
 
+# Gives each patch cell on a path under the threshold its SLVT twin of the
+# same footprint. Returns one line a swapped cell.
+proc speed_up_patch_cells {pattern threshold_ps} {
+  set lines {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![string match $pattern $name] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavor]} {
+      continue
+    }
+    set twin ${stem}SL
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+      continue
+    }
+    set worst ""
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set paths [find_timing_paths -through $pin -path_delay max]
+      foreach path $paths {
+        set slack [expr {[get_property $path slack] * 1.0}]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+    if {$worst ne "" && $worst < $threshold_ps} {
+      replace_cell $name $twin
+      lappend lines [format "%s %s %s %.1f" $name $master $twin $worst]
+    }
+  }
+  return $lines
+}
+
 # Puts buffers of its own between a register's leaf and its clock pin, so
 # that it captures later. The buffers stand next to the register and are
 # frozen like the tree.

@@ -68,6 +68,8 @@ set c0_opt_config    [expr {[info exists ::env(C0_OPT_CONFIG)] ? $::env(C0_OPT_C
 set early_clocks     [expr {[info exists ::env(C0_EARLY_CLOCKS)] ? $::env(C0_EARLY_CLOCKS) : ""}]
 set late_clocks      [expr {[info exists ::env(C0_LATE_CLOCKS)] ? $::env(C0_LATE_CLOCKS) : ""}]
 set kept_inputs      [expr {[info exists ::env(C0_KEPT_INPUTS)] ? $::env(C0_KEPT_INPUTS) : ""}]
+set slower_cells     [expr {[info exists ::env(C0_SLOWER_CELLS)] ? $::env(C0_SLOWER_CELLS) : ""}]
+set fast_patch       [expr {[info exists ::env(C0_FAST_PATCH)] ? $::env(C0_FAST_PATCH) : 0}]
 set early_leaf_master  BUFx6f_ASAP7_75t_L
 set clock_delay_master BUFx2_ASAP7_75t_L
 
@@ -193,6 +195,19 @@ if {$round == 1} {
   }
   write_lines [stage_report c0 useful_skew.rpt] $skew_lines
 
+  # Cells of kept paths that the skew left short of hold take a slower
+  # twin of the same footprint.
+  set slower_lines {}
+  foreach {name master_name} $slower_cells {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+      error "c0: slower cell $name is not in the database"
+    }
+    lappend slower_lines "$name [[$inst getMaster] getName] $master_name"
+    replace_cell $name $master_name
+  }
+  write_lines [stage_report c0 slower_cells.rpt] $slower_lines
+
   # New registers go into the chain of their neighbours.
   set new_names [lmap inst $new_cells {$inst getName}]
   set scan_lines {}
@@ -245,6 +260,15 @@ if {$c0_opt_config ne ""} {
   set_opt_config {*}$c0_opt_config
 }
 repair_design -slew_margin $slew_margin
+
+# On extracted wires, patch cells on paths under the setup margin take
+# their SLVT twins before repair, since repair kept the cone's RVT cells on
+# the long egress_ready paths.
+if {$round == 2 && $fast_patch} {
+  set fast_lines [speed_up_patch_cells c0_eco_* $setup_margin]
+  write_lines [stage_report c0 fast_patch_cells.rpt] $fast_lines
+  puts "c0: [llength $fast_lines] patch cells given their SLVT twins"
+}
 repair_timing -hold -hold_margin $c0_hold_margin {*}$hold_repair_options {*}$c0_hold_options
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal \
   {*}$c0_setup_options
