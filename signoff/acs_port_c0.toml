@@ -111,10 +111,14 @@ reason = "scan flops are swapped in and stitched into chains during layout, and 
 # =============================================================================
 
 # The new registers join the leaves of the gated clocks that their RTL
-# clocks name, so those sinks of the tree change.
+# clocks name, so those sinks of the tree change. Three registers change
+# branch for useful skew on the patch's paths, with B0's tree buffers left
+# in place.
 [frozen]
 start  = "$build/acs_port/b0/acs_port.def"
 keep   = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 except = ["slot*.u_slot_check.td_index*", "u_table_port.side_write*", "u_table_port.side_hold*",
-          "u_table_port.ta_cancel*", "spare_*"]
-reason = "C0 is a functional ECO on the routed B0 partition: the side write's registers are new (td_index on clk_td, side_write, side_hold and ta_cancel on the free clock) and join leaves of their clocks, and the spares are new cells whose clock pins are tied; the rest of the tree, the pins and the outline stay"
+          "u_table_port.ta_cancel*", "spare_*",
+          "u_front.u_ingress.ready_reg*", "u_egress_buffer.skid_valid*", "u_clocking.u_reset_sync.stage2*",
+          "c0_clock_delay_*", "c0_clock_split_*"]
+reason = "C0 is a functional ECO on the routed B0 partition: the side write's registers are new (td_index on clk_td, side_write, side_hold and ta_cancel on the free clock) and join leaves of their clocks, and the spares are new cells whose clock pins are tied; the ingress ready register and the egress skid flag, which the patch's cones from the carry count and egress_ready reach, each capture two clock buffers after their leaf (c0_clock_delay_*), and the reset synchronizer's output stage, whose path reaches table_ready, is clocked by a buffer of its own two levels above its leaf (c0_clock_split_*); every B0 tree buffer, the pins and the outline stay"
