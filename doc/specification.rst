@@ -1223,6 +1223,22 @@ joins TD's stage gate, and the side path's registers join the free branch.
 Each new scan flop is stitched into the chain ahead of its nearest stitched
 flop. Clock tree buffers, macros, pins, pin order and outlines stay.
 
+The patch's cones from ``u_front.u_resolve.carry_count`` and from
+``egress_ready`` into the ingress ready register and the egress skid flag
+cross most of the partition, and the reset synchronizer's output stage
+reaches ``table_ready`` through B0's cells. These three registers therefore
+take useful skew, with every B0 tree buffer left in place. The ready
+register and the skid flag each capture two clock buffers (BUFx2) after
+their leaf, since the paths that they launch keep over 90 ps of setup, and
+the output stage is clocked by a buffer of its own (BUFx6f) from the tree net
+two levels above its leaf. The three registers and the new clock buffers
+are listed under the frozen table's exceptions. On extracted wires, patch
+cells on paths under the repair's setup margin take the SLVT cell of the
+same footprint before repair. The paths from the ``idle_cycles`` inputs,
+which B0 left with 10 to 24 ps of setup at SS and 0 to 6 ps of hold at FF,
+keep B0's cells, except that the AND gate of bit 2 takes its RVT cell for
+the hold that the skew's load on the free branch took from it.
+
 C0 is an all-layer stepping, so it also places spare cells for later
 metal-only fixes at each level, at 1 % of the level's logic cells (every
 cell but fill, decap, taps, macros and partitions). The core is cut into
