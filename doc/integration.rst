@@ -596,12 +596,11 @@ This section lists what is closed and open in each revision.
   The partitions of A0, B0, g1125 and D0 give SIGNOFF PASS, and so do
   the tops of A0, B0 and g1125. D0 was laid out once more with more setup
   in its partition's repair (runs/r31), and its top is open on its
-  cell-power goal alone. The C0 partition of r30 missed setup by 12.9 ps
-  and output setup by 7.7 ps, and the C0 and C1 tops failed with it, the C1
-  top also on its equivalence on the three changed read-data registers.
-  The C0 ECO with useful skew and the proven C1 spare mapping of runs/r31
-  have no whole sign-off run yet. All misses are listed in the project's
-  open items. Power and static IR drop are judged at
+  cell-power goal alone. C0 and C1 were laid out once more with useful
+  skew on the C0 patch's slowest registers, B0's tree buffers in place,
+  and a proven C1 spare term (runs/r32): both C0 levels and the C1 top give
+  SIGNOFF PASS, and flat timing passes at C0 and C1. All misses are listed
+  in the project's open items. Power and static IR drop are judged at
   full load, the bench's traffic window, at every stepping. Every level
   that sign-off ran on stays under its 1.5 % share per rail on the top grid
   with one M7 pair over the partitions' middle (A0: 0.43 % and 1.00 % of
@@ -622,8 +621,8 @@ This section lists what is closed and open in each revision.
   ``rst_n``. At SS the A0 top misses ``egress0_valid`` by 668 ps and the A0
   partition alone misses ``table_ready`` by 390 ps with 300 ps at its pin
   (the chip's 100 ps and 200 ps for the top's wire); the other steppings
-  miss by 334 to 393 ps in the partition and 665 to 760 ps at the top
-  (runs/r30). The reset runs about 460 um from the north pin to
+  miss by 334 to 390 ps in the partition and 665 to 798 ps at the top
+  (runs/r30 to r32). The reset runs about 460 um from the north pin to
   ``u_port0``, and each partition's synchronizer stands under its
   ``rst_n`` pin, from whose clear the outputs lie up to about 230 um away.
   The promise of the Cascabel-ACS Station Interface, Sections 7.1 and 7.3,

@@ -87,6 +87,9 @@ r30    773814e  acs_port     D0, sign-off     +10.4     0         +1.8  0       
 r30    773814e  acs_station  D0, sign-off     +24.0     0         +3.8  0         0     155,705 core
 r31    0fd78bf  acs_port     D0, sign-off     +9.7      0         +0.5  0         0     25,389 core
 r31    0fd78bf  acs_station  D0, sign-off     +27.4     0         +0.6  0         0     155,705 core
+r32    a48d444  acs_port     C0, sign-off     +1.1      0         +2.8  0         0     25,389 core
+r32    a48d444  acs_station  C0, sign-off     +2.4      0         +1.8  0         0     155,705 core
+r32    a48d444  acs_station  C1, sign-off     +2.4      0         +1.8  0         0     155,705 core
 =====  =======  ===========  ===============  ========  ========  ====  ========  ====  ===========
 
 The r03 figure is the scan group, which the layout constraints time at the

@@ -48,19 +48,19 @@ acs_port_c0,bench_read_burst_gbps,473.6
 acs_port_c0,bench_traffic_end_ns,6621.8
 acs_port_c0,bench_traffic_start_ns,3796.4
 acs_port_c0,cell_area_um2,10701.2
-acs_port_c0,cells_moved_pct,0.0169635
+acs_port_c0,cells_moved_pct,0.022618
 acs_port_c0,core_area_um2,25388.8
 acs_port_c0,die_area_um2,26154.7
 acs_port_c0,excepted_endpoints,8
 acs_port_c0,exceptions,4
-acs_port_c0,hold_slack_ns,-0.000343
+acs_port_c0,hold_slack_ns,0.002761
 acs_port_c0,max_delays_ns,10.941
 acs_port_c0,period_ns,0.941
 acs_port_c0,power_mw,73.1057
-acs_port_c0,setup_slack_ns,0.000203
+acs_port_c0,setup_slack_ns,0.001148
 acs_port_c0,synth_cells,52980
 acs_port_c0,timed_endpoints,57998
-acs_port_c0,wire_length_um,584830
+acs_port_c0,wire_length_um,584821
 acs_port_d0,bench_cycles,10803
 acs_port_d0,bench_idle_end_ns,6961.9
 acs_port_d0,bench_idle_start_ns,4606.9
@@ -150,20 +150,20 @@ acs_station_c0,bench_ingress_gbps,543.2
 acs_station_c0,bench_read_burst_gbps,473.6
 acs_station_c0,bench_traffic_end_ns,6621.8
 acs_station_c0,bench_traffic_start_ns,3796.4
-acs_station_c0,cell_area_um2,2293.26
-acs_station_c0,cells_moved_pct,0.0382159
+acs_station_c0,cell_area_um2,2294.69
+acs_station_c0,cells_moved_pct,0.00545941
 acs_station_c0,core_area_um2,155705
 acs_station_c0,die_area_um2,155725
 acs_station_c0,excepted_endpoints,356
 acs_station_c0,exceptions,10
-acs_station_c0,hold_slack_ns,0.000232
+acs_station_c0,hold_slack_ns,0.001825
 acs_station_c0,max_delays_ns,10.941
 acs_station_c0,period_ns,0.941
-acs_station_c0,power_mw,340.025
-acs_station_c0,setup_slack_ns,-0.014393
+acs_station_c0,power_mw,340.069
+acs_station_c0,setup_slack_ns,0.002364
 acs_station_c0,synth_cells,6360
 acs_station_c0,timed_endpoints,21478
-acs_station_c0,wire_length_um,394550
+acs_station_c0,wire_length_um,394591
 acs_station_c1,bench_cycles,10803
 acs_station_c1,bench_idle_end_ns,6961.9
 acs_station_c1,bench_idle_start_ns,4606.9
@@ -171,20 +171,20 @@ acs_station_c1,bench_ingress_gbps,543.2
 acs_station_c1,bench_read_burst_gbps,473.6
 acs_station_c1,bench_traffic_end_ns,6621.8
 acs_station_c1,bench_traffic_start_ns,3796.4
-acs_station_c1,cell_area_um2,2293.26
+acs_station_c1,cell_area_um2,2294.69
 acs_station_c1,cells_moved_pct,0
 acs_station_c1,core_area_um2,155705
 acs_station_c1,die_area_um2,155725
 acs_station_c1,excepted_endpoints,356
 acs_station_c1,exceptions,10
-acs_station_c1,hold_slack_ns,0.000232
+acs_station_c1,hold_slack_ns,0.001825
 acs_station_c1,max_delays_ns,10.941
 acs_station_c1,period_ns,0.941
-acs_station_c1,power_mw,340.025
-acs_station_c1,setup_slack_ns,-0.014284
+acs_station_c1,power_mw,340.069
+acs_station_c1,setup_slack_ns,0.002364
 acs_station_c1,synth_cells,6457
 acs_station_c1,timed_endpoints,21478
-acs_station_c1,wire_length_um,394709
+acs_station_c1,wire_length_um,394800
 acs_station_d0,bench_cycles,10803
 acs_station_d0,bench_idle_end_ns,6961.9
 acs_station_d0,bench_idle_start_ns,4606.9
