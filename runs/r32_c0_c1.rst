@@ -88,3 +88,10 @@ The partition fills 48.2 % of its core, B0's 47.3 % with the patch and the
 spares, and the reset edge misses by -388.2 ps in the partition and
 -667.2 ps at the C0 top. Both stay in ``signoff/pending``, and the own
 checks fail on exactly these two (``metrics`` and ``reset-edge``).
+
+D0's partition utilization (48.3 %, r31) was tried once more with the
+route stage's downsizing threshold at 35 ps of slack instead of 50 ps. It
+gave back 119.6 um2 against 119.3 um2, because the restore step took back
+most of the new candidates, and the D0 top then needed 841 hold buffers
+against 672. The setting was returned to 50 ps, and D0 rebuilt with the
+DEF and view checksums of r31, so D0's figures stay those of r31.
