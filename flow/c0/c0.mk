@@ -17,7 +17,7 @@ C0_PORT_DESIGN := designs/$(PORT)_c0.json
 C0_STATION_DESIGN := designs/$(STATION)_c0.json
 include tools/c0.mk
 
-C0_SCRIPTS     := flow/c0/eco.tcl flow/c0/c0.tcl flow/b0/b0.tcl
+C0_SCRIPTS     := flow/c0/eco.tcl flow/c0/c0.tcl flow/b0/b0.tcl flow/d0/acs_port/downsize.tcl
 
 # =============================================================================
 # Sources
@@ -64,7 +64,7 @@ PORT_C0_SKEW      := C0_EARLY_CLOCKS="u_clocking.u_reset_sync.stage2* 2" \
                      C0_LATE_CLOCKS="u_front.u_ingress.ready_reg* 2 u_egress_buffer.skid_valid* 2" \
                      C0_KEPT_INPUTS="idle_cycles*" \
                      C0_SLOWER_CELLS="_068029_ AND2x2_ASAP7_75t_R" \
-                     C0_FAST_PATCH=1
+                     C0_FAST_PATCH=1 C0_DOWNSIZE_SLACK=50
 PORT_C0_ENV       := $(PORT_ENV) REVISION=B0 $(C0_LAYOUT_ENVIRONMENT) $(PORT_C0_SKEW) \
                      C0_PATCH=$(PORT_C0_PATCH_DIR)/c0_patch.tcl C0_CLOCKS=$(PORT_C0_PATCH_DIR)/c0_registers.txt \
                      C0_FREED=$(PORT_C0_PATCH_DIR)/c0_freed_clock_cells.txt

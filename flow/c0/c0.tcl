@@ -437,6 +437,27 @@ proc speed_up_patch_cells {pattern threshold_ps} {
   return $lines
 }
 
+# Worst setup slack at the drivers of a cell's input nets, in ps. A driver
+# without a timed path counts as no limit.
+proc input_driver_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set slack [get_property [get_pins [$driver getName /]] slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
 # Puts buffers of its own between a register's leaf and its clock pin, so
 # that it captures later. The buffers stand next to the register and are
 # frozen like the tree.

@@ -70,6 +70,7 @@ set late_clocks      [expr {[info exists ::env(C0_LATE_CLOCKS)] ? $::env(C0_LATE
 set kept_inputs      [expr {[info exists ::env(C0_KEPT_INPUTS)] ? $::env(C0_KEPT_INPUTS) : ""}]
 set slower_cells     [expr {[info exists ::env(C0_SLOWER_CELLS)] ? $::env(C0_SLOWER_CELLS) : ""}]
 set fast_patch       [expr {[info exists ::env(C0_FAST_PATCH)] ? $::env(C0_FAST_PATCH) : 0}]
+set downsize_slack   [expr {[info exists ::env(C0_DOWNSIZE_SLACK)] ? $::env(C0_DOWNSIZE_SLACK) : ""}]
 set early_leaf_master  BUFx6f_ASAP7_75t_L
 set clock_delay_master BUFx2_ASAP7_75t_L
 
@@ -254,6 +255,44 @@ foreach pattern $kept_inputs {
 }
 
 remove_fillers
+
+# On extracted wires, cells with setup slack to spare take the next smaller
+# drive in place, to give back the area of the patch and the spares. Cells
+# that then keep under 25 ps of slack or break the transition limit get
+# their masters back. Every net of a resized cell is routed again, so a
+# cell whose input comes from a driver with under 15 ps of slack keeps its
+# size, since B0's thin table_data paths lost 1.2 ps when their nets were
+# rerouted. The router also lengthened some output nets, one from a kept
+# BUFx2 by 28 ps to 116 ps, so the smaller drive stays only under 75 ps.
+if {$round == 2 && $downsize_slack ne ""} {
+  source flow/d0/acs_port/downsize.tcl
+  set downsized [downsize_cells $downsize_slack 66]
+  set candidates [expr {[llength $downsized] / 2}]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    lassign [restore_cells $downsized 25 [stage_report c0 downsize_slew.rpt]] downsized restored
+    if {$restored == 0} {
+      break
+    }
+  }
+  set kept {}
+  foreach {inst master} $downsized {
+    if {[output_slew $inst] > 75.0 || [input_driver_slack $inst] < 15.0} {
+      $inst swapMaster $master
+    } else {
+      lappend kept $inst $master
+    }
+  }
+  set downsized $kept
+  puts [format "c0: %d of %d cells downsized in place, %.1f um2 less" \
+    [expr {[llength $downsized] / 2}] $candidates [area_given_back $downsized]]
+  set in_place [dict create]
+  foreach {inst master} $downsized {
+    dict set in_place $inst [[$inst getMaster] getName]
+  }
+} else {
+  set in_place [dict create]
+}
+
 global_route -start_incremental
 
 if {$c0_opt_config ne ""} {
@@ -273,8 +312,15 @@ repair_timing -hold -hold_margin $c0_hold_margin {*}$hold_repair_options {*}$c0_
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal \
   {*}$c0_setup_options
 
-# Only new and resized cells move.
+# Only new and resized cells move, but a cell downsized in place stays
+# there unless repair resized it again.
 set restore [lock_unchanged $before]
+dict for {inst master} $in_place {
+  if {[[$inst getMaster] getName] eq $master && [$inst getPlacementStatus] ne "LOCKED"} {
+    lappend restore $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement
 restore_status $restore
 restore_status $::frozen_status
