@@ -598,7 +598,9 @@ This section lists what is closed and open in each revision.
   in its partition's repair (runs/r31), and its top is open on its
   cell-power goal alone. C0 and C1 were laid out once more with useful
   skew on the C0 patch's slowest registers, B0's tree buffers in place,
-  and a proven C1 spare term (runs/r32): both C0 levels and the C1 top give
+  and a proven C1 spare term (runs/r32), and the C0 partition's cells with
+  setup to spare were then taken one drive down in place to keep it within
+  its utilization band (runs/r33): both C0 levels and the C1 top give
   SIGNOFF PASS, and flat timing passes at C0 and C1. All misses are listed
   in the project's open items. Power and static IR drop are judged at
   full load, the bench's traffic window, at every stepping. Every level
@@ -622,7 +624,7 @@ This section lists what is closed and open in each revision.
   partition alone misses ``table_ready`` by 390 ps with 300 ps at its pin
   (the chip's 100 ps and 200 ps for the top's wire); the other steppings
   miss by 334 to 390 ps in the partition and 665 to 798 ps at the top
-  (runs/r30 to r32). The reset runs about 460 um from the north pin to
+  (runs/r30 to r33). The reset runs about 460 um from the north pin to
   ``u_port0``, and each partition's synchronizer stands under its
   ``rst_n`` pin, from whose clear the outputs lie up to about 230 um away.
   The promise of the Cascabel-ACS Station Interface, Sections 7.1 and 7.3,

@@ -1239,6 +1239,15 @@ which B0 left with 10 to 24 ps of setup at SS and 0 to 6 ps of hold at FF,
 keep B0's cells, except that the AND gate of bit 2 takes its RVT cell for
 the hold that the skew's load on the free branch took from it.
 
+In the partition, a B0 logic cell whose outputs keep 50 ps of setup on
+extracted wires takes the next smaller drive of the same function and
+threshold voltage in place, which gives back the area of the patch and the
+spares. Because every net of a resized cell is routed again, a cell keeps
+its size where the driver of one of its inputs has under 15 ps of setup,
+and also where the smaller drive would give its output more than 75 ps of
+transition. Registers, clock gates, the tree, hold and port buffers and the
+spares keep their sizes.
+
 C0 is an all-layer stepping, so it also places spare cells for later
 metal-only fixes at each level, at 1 % of the level's logic cells (every
 cell but fill, decap, taps, macros and partitions). The core is cut into

@@ -90,6 +90,9 @@ r31    0fd78bf  acs_station  D0, sign-off     +27.4     0         +0.6  0       
 r32    a48d444  acs_port     C0, sign-off     +1.1      0         +2.8  0         0     25,389 core
 r32    a48d444  acs_station  C0, sign-off     +2.4      0         +1.8  0         0     155,705 core
 r32    a48d444  acs_station  C1, sign-off     +2.4      0         +1.8  0         0     155,705 core
+r33    2058929  acs_port     C0, sign-off     +2.1      0         +2.3  0         0     25,389 core
+r33    2058929  acs_station  C0, sign-off     +3.5      0         +1.8  0         0     155,705 core
+r33    2058929  acs_station  C1, sign-off     +3.3      0         +1.8  0         0     155,705 core
 =====  =======  ===========  ===============  ========  ========  ====  ========  ====  ===========
 
 The r03 figure is the scan group, which the layout constraints time at the

@@ -47,20 +47,20 @@ acs_port_c0,bench_ingress_gbps,543.2
 acs_port_c0,bench_read_burst_gbps,473.6
 acs_port_c0,bench_traffic_end_ns,6621.8
 acs_port_c0,bench_traffic_start_ns,3796.4
-acs_port_c0,cell_area_um2,10701.2
-acs_port_c0,cells_moved_pct,0.022618
+acs_port_c0,cell_area_um2,10655.5
+acs_port_c0,cells_moved_pct,0.729432
 acs_port_c0,core_area_um2,25388.8
 acs_port_c0,die_area_um2,26154.7
 acs_port_c0,excepted_endpoints,8
 acs_port_c0,exceptions,4
-acs_port_c0,hold_slack_ns,0.002761
+acs_port_c0,hold_slack_ns,0.002271
 acs_port_c0,max_delays_ns,10.941
 acs_port_c0,period_ns,0.941
-acs_port_c0,power_mw,73.1057
-acs_port_c0,setup_slack_ns,0.001148
+acs_port_c0,power_mw,73.0011
+acs_port_c0,setup_slack_ns,0.002095
 acs_port_c0,synth_cells,52980
 acs_port_c0,timed_endpoints,57998
-acs_port_c0,wire_length_um,584821
+acs_port_c0,wire_length_um,584931
 acs_port_d0,bench_cycles,10803
 acs_port_d0,bench_idle_end_ns,6961.9
 acs_port_d0,bench_idle_start_ns,4606.9
@@ -150,7 +150,7 @@ acs_station_c0,bench_ingress_gbps,543.2
 acs_station_c0,bench_read_burst_gbps,473.6
 acs_station_c0,bench_traffic_end_ns,6621.8
 acs_station_c0,bench_traffic_start_ns,3796.4
-acs_station_c0,cell_area_um2,2294.69
+acs_station_c0,cell_area_um2,2294.66
 acs_station_c0,cells_moved_pct,0.00545941
 acs_station_c0,core_area_um2,155705
 acs_station_c0,die_area_um2,155725
@@ -159,11 +159,11 @@ acs_station_c0,exceptions,10
 acs_station_c0,hold_slack_ns,0.001825
 acs_station_c0,max_delays_ns,10.941
 acs_station_c0,period_ns,0.941
-acs_station_c0,power_mw,340.069
-acs_station_c0,setup_slack_ns,0.002364
+acs_station_c0,power_mw,339.651
+acs_station_c0,setup_slack_ns,0.003467
 acs_station_c0,synth_cells,6360
 acs_station_c0,timed_endpoints,21478
-acs_station_c0,wire_length_um,394591
+acs_station_c0,wire_length_um,394587
 acs_station_c1,bench_cycles,10803
 acs_station_c1,bench_idle_end_ns,6961.9
 acs_station_c1,bench_idle_start_ns,4606.9
@@ -171,7 +171,7 @@ acs_station_c1,bench_ingress_gbps,543.2
 acs_station_c1,bench_read_burst_gbps,473.6
 acs_station_c1,bench_traffic_end_ns,6621.8
 acs_station_c1,bench_traffic_start_ns,3796.4
-acs_station_c1,cell_area_um2,2294.69
+acs_station_c1,cell_area_um2,2294.66
 acs_station_c1,cells_moved_pct,0
 acs_station_c1,core_area_um2,155705
 acs_station_c1,die_area_um2,155725
@@ -180,11 +180,11 @@ acs_station_c1,exceptions,10
 acs_station_c1,hold_slack_ns,0.001825
 acs_station_c1,max_delays_ns,10.941
 acs_station_c1,period_ns,0.941
-acs_station_c1,power_mw,340.069
-acs_station_c1,setup_slack_ns,0.002364
+acs_station_c1,power_mw,339.651
+acs_station_c1,setup_slack_ns,0.003337
 acs_station_c1,synth_cells,6457
 acs_station_c1,timed_endpoints,21478
-acs_station_c1,wire_length_um,394800
+acs_station_c1,wire_length_um,394796
 acs_station_d0,bench_cycles,10803
 acs_station_d0,bench_idle_end_ns,6961.9
 acs_station_d0,bench_idle_start_ns,4606.9
