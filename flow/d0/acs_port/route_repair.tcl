@@ -11,4 +11,4 @@ source flow/d0/acs_port/downsize.tcl
 # wires the same step left up to 158 pins over the transition limit once the
 # ECO's nets were routed again, with no repair after it, so it runs here only.
 downsize_off_critical route
-source flow/g1125/acs_port/route_repair.tcl
+source flow/g1125/acs_port/route_electrical.tcl

@@ -1,11 +1,12 @@
 # =============================================================================
 # route_repair.tcl
-# Transition repair after the timing repair on global routes, grade g1125
+# Smaller drives off the critical paths on global routes, grade g1125
 # =============================================================================
 
-# Setup repair on global routes can leave a small driver on a large load
-# (an INVx1 driving a CKINVDCx20 read 190 ps at sign-off in build 7, r19)
-# against the grade's 110 ps limit, so the electrical repair runs after it,
-# and hold repair runs again on what that changed.
-repair_design
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+# The setup repair leaves most paths with slack to spare, so cells with
+# 50 ps to spare take the next smaller drive, as in D0, before the
+# electrical and hold repair.
+source flow/b0/b0.tcl
+source flow/d0/acs_port/downsize.tcl
+downsize_off_critical route
+source flow/g1125/acs_port/route_electrical.tcl

@@ -14,5 +14,19 @@
 # of the core, over the 48 % that the outline allows (r19). Placed at 0.72
 # the same netlist clusters along its data path and its clock branches
 # shorten: 3,791 hold buffers, 315 um2 less cell area and 47.4 % (r19).
-# The grade is a layout of its own, with no ECO revision after it.
-set place_density 0.72
+# With the reserved-Type decode the partition filled 49.9 % at 0.72 (r30),
+# and at 0.80 its hold buffers fell by a third (r34). The grade is a layout
+# of its own, with no ECO revision after it.
+set place_density 0.80
+
+# -----------------------------------------------------------------------------
+# Downsizing on global routes
+# -----------------------------------------------------------------------------
+
+# As in D0: a cell takes the next smaller drive where its outputs have
+# 50 ps of setup slack and its nets read under 60 % of the 110 ps
+# transition limit, and gets its master back where the slack then falls
+# under 20 ps.
+set downsize_slack_ps 50
+set downsize_slew_ps  66
+set downsize_keep_ps  20
