@@ -39,8 +39,10 @@ $(STATION_DIR)/pdn/inputs.sha: $(STATION_DIR)/floorplan/$(STATION).odb FORCE
 $(STATION_DIR)/pdn/$(STATION).odb: $(STATION_DIR)/pdn/inputs.sha
 	$(call layout,flow/acs_station/pdn.tcl,$(STATION_DIR)/pdn/pdn.log,$(STATION_ENV))
 
-$(STATION_DIR)/place/inputs.sha: $(STATION_DIR)/pdn/$(STATION).odb FORCE
-	$(call update_stamp,$@,$< $(STATION_SDC) $(STATION_COMMON) flow/acs_station/place.tcl,$(PORT_SETTINGS))
+# The floorplan and power grid do not change with the partitions' timing,
+# but the timed placement reads it.
+$(STATION_DIR)/place/inputs.sha: $(STATION_DIR)/pdn/$(STATION).odb $(STATION_VIEWS) FORCE
+	$(call update_stamp,$@,$< $(STATION_VIEWS) $(STATION_SDC) $(STATION_COMMON) flow/acs_station/place.tcl,$(PORT_SETTINGS))
 
 $(STATION_DIR)/place/$(STATION).odb: $(STATION_DIR)/place/inputs.sha
 	$(call layout,flow/acs_station/place.tcl,$(STATION_DIR)/place/place.log,$(STATION_ENV))
