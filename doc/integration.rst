@@ -590,11 +590,15 @@ This section lists what is closed and open in each revision.
   and rebuilt the layouts of releases 1.0, 1.1 and 1.2 with their DEF
   checksums.
 * The repairs after release 1.3 change the RTL of every stepping, so each
-  was laid out again (runs/r30, layouts of commit 773814e, the B0, C0 and
-  C1 tops of commit 88c9eda and the g1125 top of commit ca1c04e): A0, g1125
-  and D0 from synthesis, B0, C0 and C1 as their ECOs on the new databases.
-  The partitions of A0, B0, g1125 and D0 give SIGNOFF PASS, and so do
-  the tops of A0, B0 and g1125. D0 was laid out once more with more setup
+  was laid out again (runs/r30, layouts of commit 773814e and the B0, C0
+  and C1 tops of commit 88c9eda): A0, g1125 and D0 from synthesis, B0, C0
+  and C1 as their ECOs on the new databases. The partitions of A0, B0 and
+  D0 give SIGNOFF PASS, and so do the tops of A0 and B0. The g1125
+  partition was laid out once more with a denser placement, repair staged
+  by transition limit and downsizing off the critical paths, which keeps it
+  within its utilization band (runs/r34, the partition of commit eb6bc4d
+  and the top of commit e30e045), and both g1125 levels give SIGNOFF PASS.
+  D0 was laid out once more with more setup
   in its partition's repair (runs/r31), and its top is open on its
   cell-power goal alone. C0 and C1 were laid out once more with useful
   skew on the C0 patch's slowest registers, B0's tree buffers in place,
@@ -623,14 +627,13 @@ This section lists what is closed and open in each revision.
   ``rst_n``. At SS the A0 top misses ``egress0_valid`` by 668 ps and the A0
   partition alone misses ``table_ready`` by 390 ps with 300 ps at its pin
   (the chip's 100 ps and 200 ps for the top's wire); the other steppings
-  miss by 334 to 390 ps in the partition and 665 to 798 ps at the top
-  (runs/r30 to r33). The reset runs about 460 um from the north pin to
+  miss by 342 to 390 ps in the partition and 665 to 798 ps at the top
+  (runs/r30 to r34). The reset runs about 460 um from the north pin to
   ``u_port0``, and each partition's synchronizer stands under its
   ``rst_n`` pin, from whose clear the outputs lie up to about 230 um away.
   The promise of the Cascabel-ACS Station Interface, Sections 7.1 and 7.3,
   is therefore not met in one cycle. The release of ``rst_n`` is bounded
-  to one cycle and met in flat timing at every stepping (g1125 +21.9 ps,
-  runs/r30).
+  to one cycle and met in flat timing at every stepping (runs/r30 to r34).
 * Open hazard for the chip's bus and software in A0, B0 and g1125, closed in
   C0 and C1 (Sections 12 and 13): a table write (TABLE word 1)
   to a port whose egress buffer the crossbar holds full waits for that port,

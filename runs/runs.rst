@@ -93,6 +93,8 @@ r32    a48d444  acs_station  C1, sign-off     +2.4      0         +1.8  0       
 r33    2058929  acs_port     C0, sign-off     +2.1      0         +2.3  0         0     25,389 core
 r33    2058929  acs_station  C0, sign-off     +3.5      0         +1.8  0         0     155,705 core
 r33    2058929  acs_station  C1, sign-off     +3.3      0         +1.8  0         0     155,705 core
+r34    eb6bc4d  acs_port     g1125, sign-off  +6.5      0         +5.9  0         0     25,389 core
+r34    e30e045  acs_station  g1125, sign-off  +7.6      0         +3.6  0         0     155,705 core
 =====  =======  ===========  ===============  ========  ========  ====  ========  ====  ===========
 
 The r03 figure is the scan group, which the layout constraints time at the

@@ -89,19 +89,19 @@ acs_port_g1125,bench_ingress_gbps,575.8
 acs_port_g1125,bench_read_burst_gbps,503
 acs_port_g1125,bench_traffic_end_ns,6320.3
 acs_port_g1125,bench_traffic_start_ns,3656.4
-acs_port_g1125,cell_area_um2,11144.1
+acs_port_g1125,cell_area_um2,10576.8
 acs_port_g1125,core_area_um2,25388.8
 acs_port_g1125,die_area_um2,26154.7
 acs_port_g1125,excepted_endpoints,8
 acs_port_g1125,exceptions,4
-acs_port_g1125,hold_slack_ns,0.002785
+acs_port_g1125,hold_slack_ns,0.005854
 acs_port_g1125,max_delays_ns,10.888
 acs_port_g1125,period_ns,0.888
-acs_port_g1125,power_mw,79.0603
-acs_port_g1125,setup_slack_ns,0.016306
+acs_port_g1125,power_mw,76.3062
+acs_port_g1125,setup_slack_ns,0.006533
 acs_port_g1125,synth_cells,55038
 acs_port_g1125,timed_endpoints,57874
-acs_port_g1125,wire_length_um,566792
+acs_port_g1125,wire_length_um,558602
 acs_station,bench_cycles,10803
 acs_station,bench_idle_end_ns,6961.9
 acs_station,bench_idle_start_ns,4606.9
@@ -213,16 +213,16 @@ acs_station_g1125,bench_ingress_gbps,575.8
 acs_station_g1125,bench_read_burst_gbps,503
 acs_station_g1125,bench_traffic_end_ns,6320.3
 acs_station_g1125,bench_traffic_start_ns,3656.4
-acs_station_g1125,cell_area_um2,2493.28
+acs_station_g1125,cell_area_um2,2495.21
 acs_station_g1125,core_area_um2,155705
 acs_station_g1125,die_area_um2,155725
 acs_station_g1125,excepted_endpoints,356
 acs_station_g1125,exceptions,10
-acs_station_g1125,hold_slack_ns,0.003677
+acs_station_g1125,hold_slack_ns,0.003601
 acs_station_g1125,max_delays_ns,10.888
 acs_station_g1125,period_ns,0.888
-acs_station_g1125,power_mw,366.577
-acs_station_g1125,setup_slack_ns,0.043084
+acs_station_g1125,power_mw,355.797
+acs_station_g1125,setup_slack_ns,0.007594
 acs_station_g1125,synth_cells,6409
 acs_station_g1125,timed_endpoints,21478
-acs_station_g1125,wire_length_um,385954
+acs_station_g1125,wire_length_um,405380

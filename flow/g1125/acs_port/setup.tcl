@@ -9,14 +9,12 @@
 
 # A0 spreads the cells at a target density of 0.62 over a core that they
 # fill to about 46 %, which leaves room near the logic for B0's buffers. At
-# the grade's period that spread costs wire: with 0.62 the repairs added
-# 13,542 setup buffers and 6,286 hold buffers, and the cells filled 48.6 %
-# of the core, over the 48 % that the outline allows (r19). Placed at 0.72
-# the same netlist clusters along its data path and its clock branches
-# shorten: 3,791 hold buffers, 315 um2 less cell area and 47.4 % (r19).
-# With the reserved-Type decode the partition filled 49.9 % at 0.72 (r30),
-# and at 0.80 its hold buffers fell by a third (r34). The grade is a layout
-# of its own, with no ECO revision after it.
+# the grade's period that spread costs wire, repeaters and hold buffers, and
+# the cells would fill more of the core than the outline allows. Placed at
+# 0.80 the netlist clusters along its data path and its clock branches
+# shorten, which takes about a third of the hold buffers away, while a
+# denser target adds repeaters again (runs r19 and r34). The grade is a
+# layout of its own, with no ECO revision after it.
 set place_density 0.80
 
 # -----------------------------------------------------------------------------
