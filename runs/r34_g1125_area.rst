@@ -140,7 +140,11 @@ The own checks at the grade fail only on the reset edge, which stays listed
 ``drop0_valid[0]``, at SS). Scan shift, the reset simulation, the metric
 checks, flat timing and idle power (1.02 % of full load in the partition,
 2.21 % at the top) pass, and so does the hand-off check of the grade's
-station views. Flat setup keeps 0.5 ps at SS. The bench's runs all pass in
+station views. Flat setup keeps 0.5 ps at SS, at
+``u_port1/u_egress_buffer.egress_data[240]``. The bench's runs all pass in
 the partition's sign-off, ``reserved_sizes`` included. The utilization row
-of g1125 is removed from ``signoff/pending``. The A0, B0, C0, C1 and D0
-layouts were not built again in this run.
+of g1125 is removed from ``signoff/pending``. A build of both g1125 levels
+from commit 7e3626f in an empty folder gave the same DEFs as the signed-off
+layouts (SHA-256 of the partition's ``5b9fc997...`` and of the top's
+``7f3da36b...``). The A0, B0, C0, C1 and D0 layouts were not built again in
+this run.
