@@ -75,12 +75,15 @@ Build  Change from r30                           Util.   Hold    Setup
 A denser placement (build 3) shortened the clock branches and the wires of
 the data path, which took a third of the hold buffers away. Beyond 0.80 the
 repeaters grew again (build 5). Builds 1 and 2 each gave back about 110 um2
-alone but nothing on top of a denser placement (builds 4 and 6), and were
-dropped. The transition staging of D0 (build 7) gave back 195 um2 more,
-most of it inverters and repeaters of the timed placement. The downsizing
-of D0 on global routes (build 9) gave back 110 um2 (6,091 cells) and left
-the register paths with 1.2 ps of setup at sign-off, which the setup margin
-of D0 on extracted wires brought to 6.5 ps in build 10 at no cost in area.
+alone, but added to a denser placement they left 169 um2 more at 0.80
+(build 4 against 3) and 31 um2 less at 0.88 (build 6 against 5), and were
+dropped. The transition staging
+of D0 (build 7) gave back 195 um2 more than build 3, most of it inverters
+and repeaters of the timed placement. The downsizing of D0 on global routes
+(build 9) took 6,091 cells one drive down, 109.7 um2, of which the repairs
+after it kept 87 um2, and left the register paths with 1.2 ps of setup at
+sign-off. The setup margin of D0 on extracted wires brought that to 6.5 ps
+in build 10 at no cost in area.
 
 Fix
 ===
