@@ -940,9 +940,10 @@ Run                Content
                    read bursts, during which port 0 must take at least
                    424.8 Gb/s (90 % of 472 Gb/s)
 ``core_reset``     ``rst_n`` alone in mid-traffic and inside a TLP, resets one
-                   edge apart across a notice cycle, a reset while every root
-                   gate is closed, access in the first cycle after the reset
-                   and after the clear
+                   edge apart across a notice cycle and its way to the
+                   counters, each followed by a read of every counter, a
+                   reset while every root gate is closed, access in the
+                   first cycle after the reset and after the clear
 ``apb_reset``      ``apb_presetn`` alone in mid-traffic, access in the first cycle
                    after the reset, and (``cut_write``) a table write cut by
                    the reset while it waits for egress, then a write to another
