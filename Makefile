@@ -257,7 +257,8 @@ ci-signoff-port:
 	signoff run signoff/$(PORT).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci-$(PORT)-bench
 
 ci-signoff-station:
-	signoff run signoff/$(STATION).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci-$(STATION)-bench
+	signoff run signoff/$(STATION).toml --only lock,design,bench,mutants,coverage,faults -j 6 \
+	  --out $(BUILD)/signoff/ci-$(STATION)-bench
 
 ci-early: $(PORT_DIR)/place/$(PORT).odb $(STATION_NETLIST) $(PORT_VIEWS)
 	signoff run signoff/$(PORT).toml --early $(PORT_DIR)/place/$(PORT).def --out $(BUILD)/signoff/ci-$(PORT)-early

@@ -101,3 +101,12 @@ reason = "scan flops are swapped in and stitched into chains during layout, and 
 module = "table_sequencer"
 text   = ["default: begin"]
 reason = "the state register is loaded only with the five named states and is reset before its first use, so codes 5 to 7 never occur"
+
+# =============================================================================
+# Planted faults
+# =============================================================================
+
+# A core reset clears the violation counters with the drops on their way.
+[[fault]]
+patch = "tests/faults/violation_increment_reset.patch"
+fails = "bench:run/test=core_reset"
